@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the
+requirements and the plan. Each row is a fault that they showed with a failing case, the fix that the
+plan now carries, and the test or run that covers it. A second reading of the plan added rows 12 to 15.
+Test names are the testbench runs (``+test=NAME``) unless a run or a script is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Eight-field load at full rate: the output register takes the next read while the odds of row
+       2j+1 are still needed, so row R/2+j is written with the next row's bits. Zip has the same gap.
+     - high
+     - Two hold registers per source slice for unzip (first row, odd half of the second row) and zip
+       registers below each destination (evens, second zipped row).
+     - ``workload`` and ``random`` (back-to-back loads and stores of every nf and EEW against the
+       reference model)
+   * - 2
+     - Stream of two-field loads: with one instruction per slot the best schedule is 10 cycles.
+     - high
+     - Three instruction contexts; the next instruction of a slot fills as soon as its rows are free;
+       rows are released one by one.
+     - ``workload``: FIGURE seg2_load_interval_cycles (goal 8) and seg8_load_interval_cycles (goal 64)
+   * - 3
+     - Two-field load based at byte 8: counted from the first line the fill bound holds only if the
+       next line follows at once.
+     - low
+     - The bound counts from the later of the two lines of a row (7 cycles without contention).
+     - Fill-latency assertion in the RTL, exercised by ``unaligned`` with gaps between lines
+   * - 4
+     - rst_n alone with lines in flight: the port cannot refuse them, credits are lost and old
+       answers arrive as the next load's lines.
+     - high
+     - rst_n also resets the L2 slice's port to the unit: credits start at zero on both sides, the
+       unit hands them out after its reset, the L2 slice drops lines in flight.
+     - ``reset_core``: rst_n for 16 cycles with lines in flight, then a load in the first cycle
+       after reset; the L2 model checks the contract
+   * - 5
+     - A store to X waits 200 cycles on one lane; a younger load from X reads the old data.
+     - high
+     - Read requests of a load wait behind an older store's writes to any shared line; loads may pass
+       stores with disjoint lines.
+     - ``ordering``: store then load to the same, overlapping and disjoint lines, one lane stalled
+   * - 6
+     - A registered ready is still 1 as its logic enters reset, so a beat is accepted and lost; a
+       clock gate closed by reset keeps stale registers.
+     - medium
+     - Ready, credit and valid registers take their reset one stage ahead of the logic and are
+       released after it; clock-gate enables are forced on during reset.
+     - ``reset_beats``: a beat on every valid/ready input in every cycle of reset entry and exit, for
+       each reset alone; the four-state check (no control output unknown after reset)
+   * - 7
+     - A local axi_aclk tree breaks the skew window; counters on axi_aclk miss one-cycle stalls.
+     - medium
+     - axi_aclk gets its own tree to the clk latency target; the stall counters count on clk.
+     - ``counters`` (one-cycle stalls on odd edges); insertion and skew script over both clocks
+       (first full pass)
+   * - 8
+     - With the even/odd select under the destination, 512 wires cross the centre cut against 437
+       tracks in a 12 um band.
+     - high
+     - Even/odd select below the source for unzip, evens and odds in consecutive cycles for zip, so
+       at most 128 bits cross any cut each way; band planned at 12 um.
+     - Global-route congestion map of the top, read at the band's centre (first full pass)
+   * - 9
+     - With the control logic in the south-west corner only 10 um of the memory port lay under
+       slice 0.
+     - medium
+     - Control logic is a 12 um column along the whole west edge; the memory port spans the slice
+       row's width with each quarter under its slice.
+     - Floorplan check in CI (pin sides) and the placed layout picture
+   * - 10
+     - Band registers driving macro inputs need 58 ps of hold at the fast corner; skew between band
+       and slice needs delay cells on 568 bits.
+     - medium
+     - Every macro input is driven by a register inside its own partition; grants reach the macros two
+       cycles after the decision.
+     - Fast-corner hold at each partition's sign-off and in the flat timing of the assembly (first
+       full pass)
+   * - 11
+     - The top's grid from M8 cannot land on macros inside partitions, so the memory port's 32 mW of
+       macro current flows through its own grid.
+     - low
+     - Each partition straps its own macros (M5 onto their M4 stripes, M6 pins above).
+     - The memory port's IR-drop check at its first full sign-off
+   * - 12
+     - Loads A (slot 0), B (slot 1) and C (next in slot 0): C fills a row that A released in pass 1,
+       A's pass 2 must write that row, and C's pass 1 must write rows that A still holds. The unit
+       hangs.
+     - high
+     - Reservation rule: a younger context writes a bank of its slot only after the older context in
+       that slot has been granted all its writes to that bank.
+     - ``random`` (mixes of eight-, four- and two-field loads back to back) and ``deadlock``
+       (the directed A, B, C case)
+   * - 13
+     - A two-field load B overtakes an eight-field load A on write-back; the register file, which
+       follows micro-op order, writes B's data into A's registers.
+     - high
+     - Write-backs and store data in micro-op order, rows 0 to 2nf-1 within each instruction; the
+       sequencer enforces it.
+     - ``random`` and ``mixed_order`` (an eight-field load followed by a two-field load)
+   * - 14
+     - After rst_n in mid-store the register file still holds valid with old beats, which the next
+       store takes as its own.
+     - high
+     - rst_n also resets the register file's and the micro-op issuer's ports to the unit; unfinished
+       transfers are discarded on both sides.
+     - ``reset_core`` (the register-file models restart with rst_n and check that no old beat is taken)
+   * - 15
+     - A two-field load with vl = 5 fills only two of four rows and writes full beats, overwriting
+       live elements.
+     - medium
+     - Only the lines that vl covers are requested, the other rows are marked filled, and each
+       write-back beat carries a 16-bit strobe derived from vl.
+     - ``partial`` (partial vl at every nf and EEW, unaligned bases)

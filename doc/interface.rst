@@ -1,0 +1,191 @@
+Stevensite-LSU interface
+========================
+
+This is what the core and the L2 slice see of Stevensite-LSU at its ports and registers. All ports are
+synchronous to ``clk`` except the AXI4-Lite ports, which are synchronous to ``axi_aclk``. Every output
+comes from a register and no port has a combinational path from an input to an output. A valid/ready
+transfer happens in a cycle in which both are 1 at the rising edge. Valid, once raised, is held with
+its data until the transfer.
+
+Ports
+-----
+
+Clocks, resets and scan
+
+=============== ===== ===== ==============================================================
+port            dir   width description
+=============== ===== ===== ==============================================================
+clk             in    1     core clock, 937.5 MHz
+axi_aclk        in    1     clk divided by two, rising edges aligned with clk
+rst_n           in    1     synchronous active-low reset of the clk domain
+axi_aresetn     in    1     synchronous active-low reset of the axi_aclk domain
+scan_en         in    1     scan shift enable, 0 in functional mode
+scan_in         in    12    scan chain inputs
+scan_out        out   12    scan chain outputs
+=============== ===== ===== ==============================================================
+
+L2 read channel (south edge)
+
+=============== ===== ===== ==============================================================
+port            dir   width description
+=============== ===== ===== ==============================================================
+l2_rd_valid     in    1     a line of read data is present
+l2_rd_data      in    512   the line, byte b in bits 8b+7 to 8b
+l2_rd_credit    out   1     one credit returned to the L2 slice in each cycle it is 1
+=============== ===== ===== ==============================================================
+
+L2 request channel (south edge)
+
+=============== ===== ===== ==============================================================
+port            dir   width description
+=============== ===== ===== ==============================================================
+l2_req_valid    out   1     a request is present
+l2_req_ready    in    1     the L2 slice takes the request
+l2_req_write    out   1     1 for a line write, 0 for a line read
+l2_req_addr     out   42    line address (byte address bits 47 to 6)
+l2_req_wdata    out   512   write data, byte b in bits 8b+7 to 8b
+l2_req_wmask    out   64    byte mask of a write, bit b for byte b
+=============== ===== ===== ==============================================================
+
+Register-file ports, lanes N = 0 to 3 (north edge, lane order west to east)
+
+=============== ===== ===== ==============================================================
+port            dir   width description
+=============== ===== ===== ==============================================================
+rf_wrN_valid    out   1     a write-back beat is present
+rf_wrN_ready    in    1     the register file takes the beat
+rf_wrN_data     out   128   beat data
+rf_wrN_strb     out   16    byte enables, bit b for bits 8b+7 to 8b
+rf_rdN_valid    in    1     a store data beat is present
+rf_rdN_ready    out   1     the unit takes the beat
+rf_rdN_data     in    128   beat data
+=============== ===== ===== ==============================================================
+
+Micro-op interface (west edge)
+
+=============== ===== ===== ==============================================================
+port            dir   width description
+=============== ===== ===== ==============================================================
+uop_issue_valid in    1     a micro-op is present
+uop_issue_ready out   1     the unit takes the micro-op
+uop_issue_data  in    64    micro-op word
+uop_done_valid  out   1     a completion is present
+uop_done_ready  in    1     the core takes the completion
+uop_done_data   out   64    completion word
+=============== ===== ===== ==============================================================
+
+AXI4-Lite slave (west edge, axi_aclk): ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[7:0]``,
+``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``,
+``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[7:0]``, ``axi_rvalid``,
+``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``. The protection signals are not used and not
+present.
+
+Micro-op
+--------
+
+=========== ============================================================================
+bits        field
+=========== ============================================================================
+47:0        base byte address
+55:48       vl, the number of elements in each field. A value above VLMAX = 1024 / EEW is
+            taken as VLMAX
+57:56       log2(nf): 1, 2 or 3 for 2, 4 or 8 fields. 0 is reserved
+59:58       EEW: 0, 1, 2, 3 for 8, 16, 32, 64 bits
+60          1 for a store, 0 for a load
+63:61       tag, not interpreted
+=========== ============================================================================
+
+The access covers B = nf x vl x EEW / 8 bytes from the base. A micro-op with vl = 0 or a reserved nf
+makes no L2 or register-file transfer and completes in order. The completion word on
+``uop_done_data`` equals the micro-op word. Completions leave in micro-op order. A load completes once
+its last write-back beat has been taken on all four lanes. A store completes once its last write
+request has been taken by the L2 slice.
+
+Transfers
+---------
+
+Register file. Lane N holds bits 128N to 128N + 127 (first beat) and 512 + 128N to 512 + 128N + 127
+(second beat) of each vector register. A load sends exactly R = 2 x nf beats on each lane, in the order
+field 0 first beat, field 0 second beat, field 1 first beat and so on. Loads send in micro-op order.
+Strobe bit b of the beat of row r (r = 2f + h) on lane N is 1 exactly when the element that holds byte
+64h + 16N + b of the register has an index below vl. Bytes whose strobe bit is 0 carry unspecified
+values and must not be written. A store takes exactly R beats on each lane, in the same order, stores
+in micro-op order. The register file sends a store's beats only after the store's micro-op has been
+issued to this unit, and the lanes are independent.
+
+L2 reads. A load requests each line that its bytes touch, once, in address order. The L2 slice answers
+read requests in request order, one line per beat on ``l2_rd_valid``. It may send a line only while it
+holds a credit, and each line uses one credit. The unit returns a credit in each cycle that
+``l2_rd_credit`` is 1. At most L2_READ_LIMIT read requests are outstanding.
+
+L2 writes. A store writes each line that its bytes touch, once, in address order, with mask bits set
+for exactly the bytes of the access.
+
+Conflicts and their outcome
+---------------------------
+
+========================================== ==================================================
+case                                       outcome
+========================================== ==================================================
+a load after an older store, lines overlap  the load's read requests for every line are made
+                                            after all the store's write requests, so the load
+                                            returns the stored bytes
+a load after an older store, lines disjoint the load's read requests may be made before the
+                                            store's write requests
+a store after an older load or store        its write requests follow every request of every
+                                            older micro-op
+two loads                                   read requests in micro-op order
+two stores                                  write requests in micro-op order
+write-backs of two loads                    in micro-op order on every lane, never interleaved
+store data of two stores                    taken in micro-op order on every lane
+staging rows (inside the unit)              a row is never read and written in one cycle; the
+                                            order of operations on a row follows its data
+AXI write and read in the same cycle        both are served; a read of a register written in
+                                            the same cycle returns the old value
+========================================== ==================================================
+
+Register map
+------------
+
+u_config, 32-bit registers on axi_aclk. Unmapped offsets answer SLVERR and read 0. Writes to read-only
+registers are ignored and answer OKAY. Write strobes are honoured byte by byte.
+
+========= =============== ====== ======== ====================================================
+offset    name            access reset    description
+========= =============== ====== ======== ====================================================
+0x00      CTRL            RW     0x1      bit 0: stall counters count. Bit 1: writing 1 clears
+                                          every stall counter (reads 0)
+0x04      L2_READ_LIMIT   RW     64       bits 6:0, the most L2 read requests outstanding. 0 is
+                                          taken as 1 and values above 64 as 64
+0x08      STATUS          RO     0        bits 1:0, contexts in use. Bit 2: the unit is idle
+0x10      STALL_ISSUE     RO     0        cycles with uop_issue_valid and not uop_issue_ready
+0x14      STALL_DONE      RO     0        cycles with uop_done_valid and not uop_done_ready
+0x18      STALL_L2_REQ    RO     0        cycles with l2_req_valid and not l2_req_ready
+0x1C      STALL_FILL      RO     0        cycles in which the oldest load that still fills
+                                          waits for a line-buffer row
+0x20      STALL_RF_WR     RO     0        cycles with rf_wrN_valid and not rf_wrN_ready on
+                                          some lane
+0x24      STALL_RF_RD     RO     0        cycles in which the oldest store that still takes
+                                          data waits for a beat on some lane
+========= =============== ====== ======== ====================================================
+
+The stall counters are 32 bits wide, count clk cycles, wrap, and are reset by ``rst_n``. A read returns
+the counter's value at one clk edge.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. Ready and credit outputs are 0, and
+valid outputs are 0, from before the logic enters reset until after it has left it.
+
+``rst_n`` is also the reset of the ports of the L2 slice, the register file and the micro-op issuer
+towards this unit. These are requirements on them:
+
+- L2 slice. Its credits from this unit are zero while ``rst_n`` is asserted, and it drops every line
+  in flight to this unit and every request it has not yet answered. The unit hands out its credits
+  only after its own reset has ended.
+- Register file. It discards the unfinished beats of loads and stores in flight.
+- Micro-op issuer. It discards outstanding micro-ops, which will not complete.
+
+``axi_aresetn`` resets only the AXI4-Lite interface and the configuration registers. An AXI master
+must not have a transfer outstanding across it.
