@@ -1,0 +1,58 @@
+include = "signoff/lane_slice.limits.toml"
+design = "designs/lane_slice.json"
+
+[files]
+synth = "build/lane_slice/synth/synth.v"
+def = "build/lane_slice/final/lane_slice.def"
+gds = "build/lane_slice/final/lane_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+
+# BUDGETS
+[[timing.port]]
+name = "rf_*"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,58 @@
+include = "signoff/memory_port.limits.toml"
+design = "designs/memory_port.json"
+
+[files]
+synth = "build/memory_port/synth/synth.v"
+def = "build/memory_port/final/memory_port.def"
+gds = "build/memory_port/final/memory_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/memory_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/memory_port.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+
+# BUDGETS
+[[timing.port]]
+name = "l2_*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,38 @@
+include = "signoff/segment_lsu.limits.toml"
+design = "designs/segment_lsu.json"
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/segment_lsu/synth/synth.v"
+def = "build/segment_lsu/final/segment_lsu.def"
+gds = "build/segment_lsu/final/segment_lsu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/segment_lsu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/segment_lsu.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "lane_slice"
+lef = "build/lane_slice/views/lane_slice.lef"
+gds = "build/lane_slice/final/lane_slice.gds"
+lib = { slow = "build/lane_slice/views/lane_slice_slow.lib", typical = "build/lane_slice/views/lane_slice_typical.lib", fast = "build/lane_slice/views/lane_slice_fast.lib" }
+
+[[macro]]
+name = "memory_port"
+lef = "build/memory_port/views/memory_port.lef"
+gds = "build/memory_port/final/memory_port.gds"
+lib = { slow = "build/memory_port/views/memory_port_slow.lib", typical = "build/memory_port/views/memory_port_typical.lib", fast = "build/memory_port/views/memory_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
