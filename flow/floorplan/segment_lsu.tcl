@@ -1,0 +1,87 @@
+# PARTITIONS
+# The slices fill the north edge in lane order, the memory port the south
+# edge under the same span, and the band between them holds the top's own
+# exchange, store and grant registers. The control column runs up the
+# west edge.
+set block [ord::get_db_block]
+set slices {}
+set ports {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    lane_slice { lappend slices [$inst getName] }
+    memory_port { lappend ports [$inst getName] }
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 4 || [llength $ports] != 1} {
+  error "segment_lsu: expected 4 lane_slice and 1 memory_port, found [llength $slices] and [llength $ports]"
+}
+
+place_macro -macro_name [lindex $ports 0] -orientation R0 -location [list $column_width 0] -exact
+set slice_y [expr {$port_height + $band_height}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  place_macro -macro_name [lindex $slices $lane] -orientation [lindex $slice_orientations $lane] \
+    -location [list [expr {$column_width + [slice_column_x $lane]}] $slice_y] -exact
+}
+
+# PINS ON PARTITION EDGES
+# A register-file or L2 port whose partition pin lies on the die edge gets
+# its pin on top of that pin, so the net needs no top-level wire.
+set die [$block getDieArea]
+set promoted {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  if {[$box yMax] != [$die yMax] && [$box yMin] != [$die yMin]} {
+    continue
+  }
+  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+  set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+  place_pin -pin_name [$bterm getName] -layer $layer \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+  lappend promoted [$bterm getName]
+}
+puts "ports on partition pins: [llength $promoted]"
+
+# OTHER PINS
+# Both clocks enter at the south-west corner, below the control column.
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$column_width / 3.0}] 0] -force_to_die_boundary
+place_pin -pin_name axi_aclk -layer $pin_layer_vertical -location [list [expr {2 * $column_width / 3.0}] 0] \
+  -force_to_die_boundary
+
+proc unplaced {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+set north [unplaced rf_*]
+set south [unplaced l2_*]
+set west [unplaced {uop_* axi_a* axi_w* axi_b* axi_r* rst_n scan_*}]
+if {[llength $north] > 0} {
+  set_io_pin_constraint -pin_names $north -region top:*
+}
+if {[llength $south] > 0} {
+  set_io_pin_constraint -pin_names $south -region bottom:*
+}
+set_io_pin_constraint -pin_names $west -region left:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
