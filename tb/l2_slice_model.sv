@@ -34,6 +34,7 @@ module l2_slice_model (
   lsu_access owners [$];
   lsu_access sending_owner;
   bit sending;
+  bit sending_taken;  // taken at the rising edge, dropped at the falling edge
   logic [511:0] send_data;
   logic ready_q;
   logic last_valid;
@@ -46,6 +47,7 @@ module l2_slice_model (
   initial begin
     random = new(seed ^ 64'h4C32);
     sending = 1'b0;
+    sending_taken = 1'b0;
     send_data = '0;
     ready_q = 1'b0;
     last_valid = 1'b0;
@@ -73,7 +75,7 @@ module l2_slice_model (
       due.delete();
       lines.delete();
       owners.delete();
-      sending = 1'b0;
+      sending_taken = 1'b1;
       credits = 0;
       outstanding = 0;
       last_valid = 1'b0;
@@ -94,7 +96,7 @@ module l2_slice_model (
         if (sending_owner != null) begin
           sending_owner.last_line_cycle = board.cycle;
         end
-        sending = 1'b0;
+        sending_taken = 1'b1;
       end
       if (due.size() != 0 && due[0] <= board.cycle && credits == 0) begin
         credit_wait_cycles++;
@@ -139,6 +141,10 @@ module l2_slice_model (
 
   // DRIVE AT THE FALLING EDGE
   always @(negedge clk) begin
+    if (sending_taken) begin
+      sending = 1'b0;
+      sending_taken = 1'b0;
+    end
     ready_q <= rst_n && !request_hold && !random.percent(request_stall_percent);
     if (rst_n && due.size() != 0 && due[0] <= board.cycle && credits > 0 &&
         !random.percent(send_gap_percent)) begin

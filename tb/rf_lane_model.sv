@@ -23,6 +23,7 @@ module rf_lane_model (
 
   lsu_random random;
   bit presenting;
+  bit presenting_taken;  // taken at the rising edge, dropped at the falling edge
   logic [127:0] beat_data;
   logic ready_q;
   logic last_valid;
@@ -33,6 +34,7 @@ module rf_lane_model (
   initial begin
     random = new(seed ^ 64'(lane * 977 + 31));
     presenting = 1'b0;
+    presenting_taken = 1'b0;
     beat_data = '0;
     ready_q = 1'b0;
     last_valid = 1'b0;
@@ -49,7 +51,7 @@ module rf_lane_model (
   // SAMPLE AT THE RISING EDGE
   always @(posedge clk) begin
     if (!rst_n) begin
-      presenting = 1'b0;
+      presenting_taken = 1'b1;
       last_valid = 1'b0;
       end else begin
       if (rf_wr_valid === 1'b1 && rf_wr_ready) begin
@@ -67,13 +69,17 @@ module rf_lane_model (
         if (!presenting) begin
           board.error($sformatf("lane %0d took a store beat that the register file did not send", lane));
         end
-        presenting = 1'b0;
+        presenting_taken = 1'b1;
       end
     end
   end
 
   // DRIVE AT THE FALLING EDGE
   always @(negedge clk) begin
+    if (presenting_taken) begin
+      presenting = 1'b0;
+      presenting_taken = 1'b0;
+    end
     ready_q <= rst_n && !write_hold && !random.percent(write_stall_percent);
     if (rst_n && !presenting && !read_hold && board.has_store_beat(lane) &&
         !random.percent(read_gap_percent)) begin

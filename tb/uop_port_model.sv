@@ -25,6 +25,7 @@ module uop_port_model (
 
   lsu_random random;
   bit presenting;
+  bit presenting_taken;  // taken at the rising edge, dropped at the falling edge
   logic [63:0] word;
   logic ready_q;
   logic last_valid;
@@ -34,6 +35,7 @@ module uop_port_model (
   initial begin
     random = new(seed ^ 64'h0F0F);
     presenting = 1'b0;
+    presenting_taken = 1'b0;
     word = '0;
     ready_q = 1'b0;
     last_valid = 1'b0;
@@ -52,13 +54,13 @@ module uop_port_model (
   always @(posedge clk) begin
     if (!rst_n) begin
       // The issuer's port is in reset: the micro-op on offer is dropped.
-      presenting = 1'b0;
+      presenting_taken = 1'b1;
       last_valid = 1'b0;
     end else begin
       if (presenting && uop_issue_ready === 1'b1) begin
         board.accept(word);
         issued++;
-        presenting = 1'b0;
+        presenting_taken = 1'b1;
       end
       if (uop_issue_ready !== 1'b0 && uop_issue_ready !== 1'b1) begin
         board.error("uop_issue_ready is unknown");
@@ -78,6 +80,10 @@ module uop_port_model (
 
   // DRIVE AT THE FALLING EDGE
   always @(negedge clk) begin
+    if (presenting_taken) begin
+      presenting = 1'b0;
+      presenting_taken = 1'b0;
+    end
     ready_q <= rst_n && !done_hold && !random.percent(done_stall_percent);
     if (rst_n && !presenting && !issue_hold && board.to_issue.size() != 0 &&
         !random.percent(issue_gap_percent)) begin
