@@ -71,7 +71,7 @@
     "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/lsu_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

@@ -71,7 +71,7 @@
     "instance": "dut.u_memory_port"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/lsu_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

@@ -82,7 +82,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/lsu_model.sv",
   "macros": [
     "fakeregfile_64x64",
     "lane_slice",

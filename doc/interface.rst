@@ -147,8 +147,10 @@ AXI write and read in the same cycle        both are served; a read of a registe
 Register map
 ------------
 
-u_config, 32-bit registers on axi_aclk. Unmapped offsets answer SLVERR and read 0. Writes to read-only
-registers are ignored and answer OKAY. Write strobes are honoured byte by byte.
+u_config, 32-bit registers on axi_aclk. Address bits 1:0 are ignored. Unmapped offsets (0x0C, 0x28 and
+above) answer SLVERR and read 0. Writes to read-only registers are ignored and answer OKAY. The
+writable fields all lie in byte 0, so a write takes effect only when ``axi_wstrb[0]`` is set. Read data
+follows the address handshake by one axi_aclk cycle, and one read and one write may be outstanding.
 
 ========= =============== ====== ======== ====================================================
 offset    name            access reset    description
@@ -156,8 +158,11 @@ offset    name            access reset    description
 0x00      CTRL            RW     0x1      bit 0: stall counters count. Bit 1: writing 1 clears
                                           every stall counter (reads 0)
 0x04      L2_READ_LIMIT   RW     64       bits 6:0, the most L2 read requests outstanding. 0 is
-                                          taken as 1 and values above 64 as 64
-0x08      STATUS          RO     0        bits 1:0, contexts in use. Bit 2: the unit is idle
+                                          taken as 1 and values above 64 as 64. Reads return
+                                          the value written
+0x08      STATUS          RO     0x4      bits 1:0, instruction contexts in use (a context is
+                                          held from allocation until its last staging read
+                                          is granted). Bit 2: the unit is idle
 0x10      STALL_ISSUE     RO     0        cycles with uop_issue_valid and not uop_issue_ready
 0x14      STALL_DONE      RO     0        cycles with uop_done_valid and not uop_done_ready
 0x18      STALL_L2_REQ    RO     0        cycles with l2_req_valid and not l2_req_ready
@@ -177,6 +182,24 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Ready and credit outputs are 0, and
 valid outputs are 0, from before the logic enters reset until after it has left it.
+
+========================================== ================================================
+event                                      effect
+========================================== ================================================
+rst_n first sampled low at clk edge e      every clk-domain ready, credit and valid output
+                                           is 0 from edge e + 2, and the logic is in reset
+                                           from edge e + 3
+rst_n first sampled high at clk edge f     the logic leaves reset at edge f + 3. Outputs
+                                           may rise at edge f + 3, so the first transfer
+                                           on any port can happen at edge f + 4
+axi_aresetn first sampled low at axi_aclk  AXI ready and valid outputs are 0 from edge
+edge e                                     e + 1, and the registers are reset at edge e + 1
+axi_aresetn first sampled high at edge f   the first AXI transfer can happen at edge f + 2
+========================================== ================================================
+
+rst_n must be held low for at least four clk cycles and axi_aresetn for at least two axi_aclk cycles.
+A shorter pulse would let a port take a transfer in the cycles before its guard falls, which the
+logic then loses in reset.
 
 ``rst_n`` is also the reset of the ports of the L2 slice, the register file and the micro-op issuer
 towards this unit. These are requirements on them:
