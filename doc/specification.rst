@@ -77,6 +77,9 @@ the rows it needs are free, while the previous one still writes back from the ot
 
 Stores are not rate-bound. They use the same ports and slots.
 
+The rates hold while the L2 slice returns lines fast enough. The memory port fetches up to six
+micro-ops ahead (see Memory port), which covers an L2 read latency of up to about 30 cycles.
+
 Units
 -----
 
@@ -239,7 +242,12 @@ on ``uop_done``.
 Memory port
 -----------
 
-The memory port keeps a queue of three descriptors, one for each micro-op that moves data.
+The memory port keeps a queue of DESCRIPTORS = 6 descriptors, one for each micro-op that moves data.
+The sequencer describes each micro-op to the memory port as soon as it enters the six-entry micro-op
+intake, ahead of context allocation, so that lines are fetched while older instructions still hold the
+contexts. A two-field load keeps a descriptor for about L + 10 cycles, where L is the L2 read latency,
+so six descriptors sustain one two-field load every 8 cycles up to an L2 read latency of about 30
+cycles. With three, the rate was 10.3 cycles at a latency of 20.
 
 - Load path. Read requests for exactly the lines that each load touches, in order, with at most
   L2_READ_LIMIT requests outstanding. The L2 slice answers in order and sends a line only while it

@@ -1,24 +1,26 @@
 // Aligns returning L2 lines into line-buffer rows of each load.
-module fill_aligner (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         port_enable,
-  input  logic         scan_en,
-  input  logic         l2_rd_valid,
-  input  logic [511:0] l2_rd_data,
-  input  logic         pick_valid,
-  input  logic [1:0]   pick_index,
-  input  logic [5:0]   pick_offset,
-  input  logic [4:0]   pick_lines_m1,
-  input  logic [3:0]   pick_rows_m1,
-  output logic         take,
-  output logic         done,
-  output logic [1:0]   done_index,
-  output logic         line_valid,
-  output logic         slot_release,
-  output logic         fill_ready,
-  output logic         row_valid,
-  output logic [511:0] row_data
+module fill_aligner
+  import lsu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       port_enable,
+  input  logic                       scan_en,
+  input  logic                       l2_rd_valid,
+  input  logic [511:0]               l2_rd_data,
+  input  logic                       pick_valid,
+  input  logic [DESCRIPTOR_BITS-1:0] pick_index,
+  input  logic [5:0]                 pick_offset,
+  input  logic [4:0]                 pick_lines_m1,
+  input  logic [3:0]                 pick_rows_m1,
+  output logic                       take,
+  output logic                       done,
+  output logic [DESCRIPTOR_BITS-1:0] done_index,
+  output logic                       line_valid,
+  output logic                       slot_release,
+  output logic                       fill_ready,
+  output logic                       row_valid,
+  output logic [511:0]               row_data
 );
 
   // L2 INPUT REGISTER (E0) AND PREVIOUS LINE
@@ -61,18 +63,18 @@ module fill_aligner (
   assign line_valid = line_valid_q;
 
   // CURRENT LOAD
-  logic        track_active_q;
-  logic [1:0]  track_index_q;
-  logic [5:0]  track_offset_q;
-  logic        track_unaligned_q;
-  logic        track_single_q;        // lines == rows
-  logic        track_first_q;
-  logic [4:0]  track_left_q;          // lines after the current one
-  logic [63:0] track_upper_q;         // bytes at or above the offset
-  logic [63:0] pick_upper;
-  logic        arrival;
-  logic        arrival_last;
-  logic        advance;
+  logic                       track_active_q;
+  logic [DESCRIPTOR_BITS-1:0] track_index_q;
+  logic [5:0]                 track_offset_q;
+  logic                       track_unaligned_q;
+  logic                       track_single_q; // lines == rows
+  logic                       track_first_q;
+  logic [4:0]                 track_left_q;   // lines after the current one
+  logic [63:0]                track_upper_q;  // bytes at or above the offset
+  logic [63:0]                pick_upper;
+  logic                       arrival;
+  logic                       arrival_last;
+  logic                       advance;
 
   assign pick_upper = {64{1'b1}} << pick_offset;
 
@@ -182,5 +184,18 @@ module fill_aligner (
 
   assign row_valid = row_valid_q;
   assign fill_ready = fill_ready_q;
+
+  // CHECKS
+  // A line that completes a row at E0 raises fill_ready at E1.
+  a_line_to_fill_ready: assert property (@(posedge clk) disable iff (!port_enable)
+    (arrival_mix || arrival_single) && !owed_q |=> fill_ready);
+
+  // Behind an owed row, the row of a line that arrives then raises fill_ready one edge later.
+  a_owed_line_to_fill_ready: assert property (@(posedge clk) disable iff (!port_enable)
+    $past(arrival_single && owed_q && port_enable, 2) && $past(port_enable) |-> fill_ready && $past(fill_ready));
+
+  // fill_ready comes with the row's line-buffer write, so the row is written at E3.
+  a_fill_ready_with_row: assert property (@(posedge clk) disable iff (!port_enable)
+    fill_ready |-> row_valid);
 
 endmodule

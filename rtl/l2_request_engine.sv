@@ -1,44 +1,47 @@
 // L2 request channel: load reads, store writes, their order and the request register.
-module l2_request_engine (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         port_enable,
-  input  logic         scan_en,
-  input  logic [6:0]   cfg_read_limit,
-  input  logic         pick_valid,
-  input  logic [1:0]   pick_index,
-  input  logic [41:0]  pick_line,
-  input  logic [4:0]   pick_lines_m1,
-  output logic         take,
-  input  logic [2:0]   issue_ready,
-  output logic         read_done,
-  output logic [1:0]   read_done_index,
-  input  logic         line_returned,
-  input  logic         write_valid,
-  input  logic [1:0]   write_index,
-  input  logic [41:0]  write_line,
-  input  logic [511:0] write_data,
-  input  logic [63:0]  write_mask,
-  input  logic         write_last,
-  output logic         write_accept,
-  output logic         write_done,
-  output logic [1:0]   write_done_index,
-  output logic         l2_req_valid,
-  input  logic         l2_req_ready,
-  output logic         l2_req_write,
-  output logic [41:0]  l2_req_addr,
-  output logic [511:0] l2_req_wdata,
-  output logic [63:0]  l2_req_wmask,
-  output logic         st_done,
-  output logic         ev_l2_stall
+module l2_request_engine
+  import lsu_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       port_enable,
+  input  logic                       scan_en,
+  input  logic [6:0]                 cfg_read_limit,
+  input  logic                       pick_valid,
+  input  logic [DESCRIPTOR_BITS-1:0] pick_index,
+  input  logic [41:0]                pick_line,
+  input  logic [4:0]                 pick_lines_m1,
+  output logic                       take,
+  input  logic [DESCRIPTORS-1:0]     issue_ready,
+  output logic                       read_done,
+  output logic [DESCRIPTOR_BITS-1:0] read_done_index,
+  input  logic                       line_returned,
+  input  logic                       write_valid,
+  input  logic [DESCRIPTOR_BITS-1:0] write_index,
+  input  logic [41:0]                write_line,
+  input  logic [511:0]               write_data,
+  input  logic [63:0]                write_mask,
+  input  logic                       write_last,
+  output logic                       write_accept,
+  output logic                       write_done,
+  output logic [DESCRIPTOR_BITS-1:0] write_done_index,
+  output logic                       l2_req_valid,
+  input  logic                       l2_req_ready,
+  output logic                       l2_req_write,
+  output logic [41:0]                l2_req_addr,
+  output logic [511:0]               l2_req_wdata,
+  output logic [63:0]                l2_req_wmask,
+  output logic                       st_done,
+  output logic                       ev_l2_stall
 );
 
-  function automatic logic entry_ready(input logic [2:0] ready, input logic [1:0] index);
-    case (index)
-      2'd0: return ready[0];
-      2'd1: return ready[1];
-      default: return ready[2];
-    endcase
+  function automatic logic entry_ready(input logic [DESCRIPTORS-1:0] ready, input logic [DESCRIPTOR_BITS-1:0] index);
+    logic result;
+    result = 1'b0;
+    for (int e = 0; e < DESCRIPTORS; e++) begin
+      result = result | (ready[e] & (index == DESCRIPTOR_BITS'(e)));
+    end
+    return result;
   endfunction
 
   // READ LIMIT
@@ -64,22 +67,22 @@ module l2_request_engine (
   // READ STREAM
   // An idle stream sends the first read of the oldest waiting load straight from the queue,
   // to save a cycle at the start of each load.
-  logic        read_active_q;
-  logic [1:0]  read_index_q;
-  logic [41:0] read_line_q;
-  logic [4:0]  read_left_q;      // lines after the current one
-  logic [6:0]  outstanding_q;
-  logic        read_start;
-  logic [1:0]  read_index;
-  logic [41:0] read_line;
-  logic        read_last;
-  logic        read_go;
-  logic        write_go;
-  logic        accept;
-  logic        read_accept;
-  logic        advance;
-  logic        load_pick;        // the taken load still has its first read to send
-  logic        next_valid_q;
+  logic                       read_active_q;
+  logic [DESCRIPTOR_BITS-1:0] read_index_q;
+  logic [41:0]                read_line_q;
+  logic [4:0]                 read_left_q; // lines after the current one
+  logic [6:0]                 outstanding_q;
+  logic                       read_start;
+  logic [DESCRIPTOR_BITS-1:0] read_index;
+  logic [41:0]                read_line;
+  logic                       read_last;
+  logic                       read_go;
+  logic                       write_go;
+  logic                       accept;
+  logic                       read_accept;
+  logic                       advance;
+  logic                       load_pick;   // the taken load still has its first read to send
+  logic                       next_valid_q;
 
   assign read_start = ~read_active_q & pick_valid;
   assign read_index = read_active_q ? read_index_q : pick_index;
@@ -126,7 +129,8 @@ module l2_request_engine (
 
   // REQUEST REGISTER AND SKID
   // A request is accepted only while the skid register is empty, so l2_req_ready reaches
-  // nothing but the load enables of the two registers.
+  // nothing but the load enables of the two registers. Both outcomes of each enable are
+  // prepared from the state, and l2_req_ready only selects between them.
   logic         out_valid_q;
   logic         out_write_q;
   logic         out_last_q;
@@ -138,22 +142,22 @@ module l2_request_engine (
   logic [41:0]  next_line_q;
   logic [63:0]  next_mask_q;
   logic [41:0]  request_line;
-  logic         out_load;
+  logic         request_any;
   logic         out_enable;
   logic         next_enable;
   logic         out_control_clk;
   logic         next_control_clk;
 
   assign request_line = write_go ? write_line : read_line;
-  assign out_load = ~out_valid_q | l2_req_ready;
-  assign out_enable = out_load & (next_valid_q | accept);
-  assign next_enable = accept & ~out_load;
+  assign request_any = next_valid_q | accept;
+  assign out_enable = l2_req_ready ? (request_any | ~reset_n) : ((~out_valid_q & request_any) | ~reset_n);
+  assign next_enable = l2_req_ready ? ~reset_n : ((out_valid_q & accept) | ~reset_n);
 
   always_ff @(posedge clk) begin
     if (!port_enable) begin
       out_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= next_valid_q | accept;
+    end else begin
+      out_valid_q <= l2_req_ready ? request_any : (out_valid_q | request_any);
     end
   end
 
@@ -161,13 +165,13 @@ module l2_request_engine (
     if (!reset_n) begin
       next_valid_q <= 1'b0;
     end else begin
-      next_valid_q <= ~out_load & (next_valid_q | accept);
+      next_valid_q <= ~l2_req_ready & out_valid_q & request_any;
     end
   end
 
   clock_gate u_out_control_gate (
     .clk(clk),
-    .enable(out_enable | ~reset_n),
+    .enable(out_enable),
     .test_enable(scan_en),
     .gated_clk(out_control_clk)
   );
@@ -193,7 +197,7 @@ module l2_request_engine (
 
   clock_gate u_next_control_gate (
     .clk(clk),
-    .enable(next_enable | ~reset_n),
+    .enable(next_enable),
     .test_enable(scan_en),
     .gated_clk(next_control_clk)
   );
@@ -213,14 +217,14 @@ module l2_request_engine (
 
     clock_gate u_out_gate (
       .clk(clk),
-      .enable(out_enable | ~reset_n),
+      .enable(out_enable),
       .test_enable(scan_en),
       .gated_clk(out_clk)
     );
 
     clock_gate u_next_gate (
       .clk(clk),
-      .enable(next_enable | ~reset_n),
+      .enable(next_enable),
       .test_enable(scan_en),
       .gated_clk(next_clk)
     );
@@ -245,9 +249,12 @@ module l2_request_engine (
   // DONE AND STALL EVENTS
   logic st_done_q;
   logic ev_l2_stall_q;
+  logic last_write_out;
+
+  assign last_write_out = out_valid_q & out_write_q & out_last_q;
 
   always_ff @(posedge clk) begin
-    st_done_q <= port_enable & out_valid_q & l2_req_ready & out_write_q & out_last_q;
+    st_done_q <= port_enable & l2_req_ready & last_write_out;
     ev_l2_stall_q <= port_enable & out_valid_q & ~l2_req_ready;
   end
 

@@ -206,4 +206,13 @@ module lane_slice (
     end
   end
 
+  // CHECKS
+  // A read command captured at G+1 reads the staging macro at G+2.
+  a_read_command_to_macro: assert property (@(posedge clk) disable iff (!rst_q_n)
+    rd_valid |=> rd_valid_q && rd_row_q == $past(rd_row));
+
+  // A write command and its data captured at X+1 write the staging macro at X+2.
+  a_write_command_to_macro: assert property (@(posedge clk) disable iff (!rst_q_n)
+    wr_valid |=> wr_valid_q && wr_row_q == $past(wr_row) && wr_data_q == $past(wr_queue ? queue_head : wr_data));
+
 endmodule

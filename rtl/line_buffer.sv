@@ -118,11 +118,14 @@ module line_buffer
   // READ CREDITS
   // Every row slot is either free here, a credit held by the L2 slice, a line in flight
   // or a row waiting for its pop, so returned lines can never overflow the buffer.
+  // The early reset gates only the credit register. In the one cycle in which it is low
+  // and the logic is not yet in reset, a slot leaves the count without a credit, which
+  // the reset that follows restores.
   logic [6:0] free_q;
   logic       credit_q;
   logic       send;
 
-  assign send = port_enable & (free_q != 7'd0);
+  assign send = free_q != 7'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -133,9 +136,19 @@ module line_buffer
   end
 
   always_ff @(posedge clk) begin
-    credit_q <= send;
+    credit_q <= port_enable & send;
   end
 
   assign l2_rd_credit = credit_q;
+
+  // CHECKS
+  // fill_pop, registered at D, reads the next row at D+2 into fill_data at D+3.
+  a_fill_pop_to_data: assert property (@(posedge clk) disable iff (!reset_n)
+    $past(fill_pop && reset_n, 3) && $past(reset_n, 2) && $past(reset_n)
+    |-> $past(read_enable_q, 2) && $past(read_address_q, 2) == $past(read_pointer_q, 3) && fill_data == $past(read_data));
+
+  // The line-buffer rows are never over-counted.
+  a_free_rows: assert property (@(posedge clk) disable iff (!reset_n)
+    free_q <= 7'(LINE_BUFFER_ROWS));
 
 endmodule

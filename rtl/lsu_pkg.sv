@@ -2,10 +2,14 @@
 package lsu_pkg;
 
   // SIZES
-  localparam int QUEUE_DEPTH = 12;       // write-back and store-data queue entries per slice
+  localparam int QUEUE_DEPTH = 14;       // write-back and store-data queue entries per slice
   localparam int STORE_ROWS = 4;         // store-row buffer entries in the memory port
   localparam int LINE_BUFFER_ROWS = 64;
   localparam int CONTEXTS = 3;
+  localparam int DESCRIPTORS = 6;        // memory-port descriptors outstanding
+  localparam int DESCRIPTOR_BITS = $clog2(DESCRIPTORS);
+  localparam int INTAKE_DEPTH = DESCRIPTORS;  // micro-ops held behind the issue port
+  localparam int INTAKE_COUNT_BITS = $clog2(INTAKE_DEPTH + 1);
 
   // ELEMENT WIDTH CODES
   localparam logic [1:0] EEW_8 = 2'd0;

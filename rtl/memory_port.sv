@@ -1,5 +1,7 @@
 // Memory port partition: L2 lines to aligned fill rows, store rows to masked L2 writes.
-module memory_port (
+module memory_port
+  import lsu_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -53,32 +55,32 @@ module memory_port (
   assign scan_out = 2'b00;
 
   // DESCRIPTOR QUEUE
-  logic        read_pick_valid;
-  logic [1:0]  read_pick_index;
-  logic [41:0] read_pick_line;
-  logic [4:0]  read_pick_lines_m1;
-  logic        read_take;
-  logic        read_done;
-  logic [1:0]  read_done_index;
-  logic        fill_pick_valid;
-  logic [1:0]  fill_pick_index;
-  logic [5:0]  fill_pick_offset;
-  logic [4:0]  fill_pick_lines_m1;
-  logic [3:0]  fill_pick_rows_m1;
-  logic        fill_take;
-  logic        fill_done;
-  logic [1:0]  fill_done_index;
-  logic        store_pick_valid;
-  logic [1:0]  store_pick_index;
-  logic [41:0] store_pick_line;
-  logic [5:0]  store_pick_offset;
-  logic [4:0]  store_pick_lines_m1;
-  logic [3:0]  store_pick_rows_m1;
-  logic [5:0]  store_pick_last_offset;
-  logic        store_take;
-  logic        write_done;
-  logic [1:0]  write_done_index;
-  logic [2:0]  issue_ready;
+  logic                       read_pick_valid;
+  logic [DESCRIPTOR_BITS-1:0] read_pick_index;
+  logic [41:0]                read_pick_line;
+  logic [4:0]                 read_pick_lines_m1;
+  logic                       read_take;
+  logic                       read_done;
+  logic [DESCRIPTOR_BITS-1:0] read_done_index;
+  logic                       fill_pick_valid;
+  logic [DESCRIPTOR_BITS-1:0] fill_pick_index;
+  logic [5:0]                 fill_pick_offset;
+  logic [4:0]                 fill_pick_lines_m1;
+  logic [3:0]                 fill_pick_rows_m1;
+  logic                       fill_take;
+  logic                       fill_done;
+  logic [DESCRIPTOR_BITS-1:0] fill_done_index;
+  logic                       store_pick_valid;
+  logic [DESCRIPTOR_BITS-1:0] store_pick_index;
+  logic [41:0]                store_pick_line;
+  logic [5:0]                 store_pick_offset;
+  logic [4:0]                 store_pick_lines_m1;
+  logic [3:0]                 store_pick_rows_m1;
+  logic [5:0]                 store_pick_last_offset;
+  logic                       store_take;
+  logic                       write_done;
+  logic [DESCRIPTOR_BITS-1:0] write_done_index;
+  logic [DESCRIPTORS-1:0]     issue_ready;
 
   descriptor_queue u_queue (
     .clk(clk),
@@ -160,13 +162,13 @@ module memory_port (
   );
 
   // STORE PATH
-  logic         write_valid;
-  logic [1:0]   write_index;
-  logic [41:0]  write_line;
-  logic [511:0] write_data;
-  logic [63:0]  write_mask;
-  logic         write_last;
-  logic         write_accept;
+  logic                       write_valid;
+  logic [DESCRIPTOR_BITS-1:0] write_index;
+  logic [41:0]                write_line;
+  logic [511:0]               write_data;
+  logic [63:0]                write_mask;
+  logic                       write_last;
+  logic                       write_accept;
 
   store_aligner u_store (
     .clk(clk),

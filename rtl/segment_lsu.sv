@@ -451,4 +451,24 @@ module segment_lsu (
     .ev_rf_stall(ev_rf_stall[3])
   );
 
+  // CHECKS
+  // Read grant registers load in the cycle after the decision, one copy per slice.
+  a_read_grant_loads: assert property (@(posedge clk) disable iff (!rst_band_early_q || !rst_band_q)
+    band_rd_valid |=> slice_rd_valid_q == 4'hF && slice_rd_row_q == {4{$past(band_rd_row)}});
+
+  // Write command registers load in the cycle after the band command.
+  a_write_grant_loads: assert property (@(posedge clk) disable iff (!rst_band_early_q || !rst_band_q)
+    band_wr_valid |=> slice_wr_valid_q == 4'hF && slice_wr_row_q == {4{$past(band_wr_row)}}
+                      && slice_wr_queue_q == {4{$past(band_wr_queue)}});
+
+  // The fill grant register loads in the cycle after the decision (D).
+  a_fill_pop_loads: assert property (@(posedge clk) disable iff (!rst_band_early_q || !rst_band_q)
+    fill_pop_next |=> fill_pop_q);
+
+  // A fill decided at D is written to all four slices by the band command at D+3, with fill_data on the bus.
+  a_fill_decision_to_write: assert property (@(posedge clk) disable iff (!rst_band_early_q || !rst_band_q)
+    $past(fill_pop_q && rst_band_early_q && rst_band_q, 3) && $past(rst_band_early_q && rst_band_q, 2)
+    && $past(rst_band_early_q && rst_band_q)
+    |-> slice_wr_valid_q == 4'hF && slice_wr_queue_q == 4'h0 && write_data == fill_data);
+
 endmodule

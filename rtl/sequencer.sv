@@ -58,7 +58,7 @@ module sequencer (
   localparam int QUEUE_DEPTH = lsu_pkg::QUEUE_DEPTH;
   localparam int STORE_ROWS = lsu_pkg::STORE_ROWS;
   localparam int CONTEXTS = lsu_pkg::CONTEXTS;
-  localparam int DESCRIPTORS = 3;      // entries of the memory port's descriptor queue, at most 7
+  localparam int DESCRIPTORS = lsu_pkg::DESCRIPTORS;
 
   // Write kinds in the write schedule
   localparam logic [2:0] KIND_FILL = 3'd0;
@@ -67,6 +67,9 @@ module sequencer (
   localparam logic [2:0] KIND_UNZIP_SECOND = 3'd3;
   localparam logic [2:0] KIND_ZIP_FIRST = 3'd4;
   localparam logic [2:0] KIND_ZIP_SECOND = 3'd5;
+
+  typedef logic [$clog2(DESCRIPTORS + 1)-1:0] descriptor_count_t;
+  typedef logic [lsu_pkg::INTAKE_COUNT_BITS-1:0] intake_count_t;
 
   // RESET
   logic rst_early_n;
@@ -79,11 +82,11 @@ module sequencer (
   end
 
   // MICRO-OP INTAKE
-  logic [2:0]  intake_count;
-  logic [2:0]  described_q;        // intake entries described, from the head
-  logic [63:0] head_word;
-  logic [60:0] candidate_word;
-  logic        intake_pop;
+  intake_count_t intake_count;
+  intake_count_t described_q;           // intake entries described, from the head
+  logic [63:0]   head_word;
+  logic [60:0]   candidate_word;
+  logic          intake_pop;
 
   uop_intake u_intake (
     .clk(clk),
@@ -94,7 +97,7 @@ module sequencer (
     .uop_issue_ready(uop_issue_ready),
     .uop_issue_data(uop_issue_data),
     .pop(intake_pop),
-    .look_offset(described_q[1:0]),
+    .look_offset(described_q),
     .count(intake_count),
     .head_word(head_word),
     .look_word(candidate_word)
@@ -107,28 +110,28 @@ module sequencer (
   // outstanding here, each retired in order: a load with the fill_ready of its
   // last row, a store at its st_done. The memory port has freed its entry by
   // then, and a new descriptor reaches its queue three cycles after op_valid.
-  logic [2:0]      outstanding_q;
-  logic [DESCRIPTORS-1:0] outstanding_store_q; // kind of each outstanding descriptor, oldest first
-  logic [2:0]      loads_retired_q;     // retire events not yet matched to the oldest
-  logic [2:0]      stores_retired_q;
-  logic [DESCRIPTORS-1:0][4:0] arriving_rows_q; // rows of the described loads, oldest first
-  logic [2:0]      arriving_count_q;
-  logic [4:0]      arrived_q;           // fill_ready pulses of the oldest of them
-  logic            retire;
-  logic            retire_load;
-  logic            retire_store;
-  logic            load_arrived;
-  logic            candidate_valid;
-  logic            candidate_moves;
-  logic            candidate_store;
-  logic [1:0]      candidate_lognf;
-  logic [1:0]      candidate_eew;
-  logic [7:0]      candidate_vl;
-  logic [4:0]      candidate_rows;
-  logic            describe_push;
-  logic            describe_advance;
-  logic            describe_load;
-  logic            op_clk;
+  descriptor_count_t           outstanding_q;
+  logic [DESCRIPTORS-1:0]      outstanding_store_q; // kind of each outstanding descriptor, oldest first
+  descriptor_count_t           loads_retired_q;     // retire events not yet matched to the oldest
+  descriptor_count_t           stores_retired_q;
+  logic [DESCRIPTORS-1:0][4:0] arriving_rows_q;     // rows of the described loads, oldest first
+  descriptor_count_t           arriving_count_q;
+  logic [4:0]                  arrived_q;           // fill_ready pulses of the oldest of them
+  logic                        retire;
+  logic                        retire_load;
+  logic                        retire_store;
+  logic                        load_arrived;
+  logic                        candidate_valid;
+  logic                        candidate_moves;
+  logic                        candidate_store;
+  logic [1:0]                  candidate_lognf;
+  logic [1:0]                  candidate_eew;
+  logic [7:0]                  candidate_vl;
+  logic [4:0]                  candidate_rows;
+  logic                        describe_push;
+  logic                        describe_advance;
+  logic                        describe_load;
+  logic                        op_clk;
 
   assign candidate_valid = intake_count > described_q;
 
@@ -142,36 +145,37 @@ module sequencer (
     .rows(candidate_rows)
   );
 
-  assign load_arrived = fill_ready && arriving_count_q != 3'd0 && arrived_q + 5'd1 == arriving_rows_q[0];
-  assign retire_load = outstanding_q != 3'd0 && !outstanding_store_q[0]
-                       && (loads_retired_q != 3'd0 || load_arrived);
-  assign retire_store = outstanding_q != 3'd0 && outstanding_store_q[0] && stores_retired_q != 3'd0;
+  assign load_arrived = fill_ready && arriving_count_q != '0 && arrived_q + 5'd1 == arriving_rows_q[0];
+  assign retire_load = outstanding_q != '0 && !outstanding_store_q[0]
+                       && (loads_retired_q != '0 || load_arrived);
+  assign retire_store = outstanding_q != '0 && outstanding_store_q[0] && stores_retired_q != '0;
   assign retire = retire_load || retire_store;
-  assign describe_push = candidate_valid && candidate_moves && (outstanding_q != 3'(DESCRIPTORS) || retire);
+  assign describe_push = candidate_valid && candidate_moves
+                         && (outstanding_q != descriptor_count_t'(DESCRIPTORS) || retire);
   assign describe_advance = describe_push || (candidate_valid && !candidate_moves);
   assign describe_load = describe_push && !candidate_store;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      described_q <= 3'd0;
-      outstanding_q <= 3'd0;
+      described_q <= '0;
+      outstanding_q <= '0;
       outstanding_store_q <= '0;
-      loads_retired_q <= 3'd0;
-      stores_retired_q <= 3'd0;
-      arriving_count_q <= 3'd0;
+      loads_retired_q <= '0;
+      stores_retired_q <= '0;
+      arriving_count_q <= '0;
       arrived_q <= 5'd0;
     end else begin
-      described_q <= described_q + 3'(describe_advance) - 3'(intake_pop);
-      outstanding_q <= outstanding_q + 3'(describe_push) - 3'(retire);
+      described_q <= described_q + intake_count_t'(describe_advance) - intake_count_t'(intake_pop);
+      outstanding_q <= outstanding_q + descriptor_count_t'(describe_push) - descriptor_count_t'(retire);
       outstanding_store_q <= retire ? {1'b0, outstanding_store_q[DESCRIPTORS-1:1]} : outstanding_store_q;
       for (int i = 0; i < DESCRIPTORS; i++) begin
-        if (describe_push && 3'(i) == outstanding_q - 3'(retire)) begin
+        if (describe_push && descriptor_count_t'(i) == outstanding_q - descriptor_count_t'(retire)) begin
           outstanding_store_q[i] <= candidate_store;
         end
       end
-      loads_retired_q <= loads_retired_q + 3'(load_arrived) - 3'(retire_load);
-      stores_retired_q <= stores_retired_q + 3'(st_done) - 3'(retire_store);
-      arriving_count_q <= arriving_count_q + 3'(describe_load) - 3'(load_arrived);
+      loads_retired_q <= loads_retired_q + descriptor_count_t'(load_arrived) - descriptor_count_t'(retire_load);
+      stores_retired_q <= stores_retired_q + descriptor_count_t'(st_done) - descriptor_count_t'(retire_store);
+      arriving_count_q <= arriving_count_q + descriptor_count_t'(describe_load) - descriptor_count_t'(load_arrived);
       if (load_arrived) begin
         arrived_q <= 5'd0;
       end else if (fill_ready) begin
@@ -187,7 +191,7 @@ module sequencer (
       end
     end
     for (int i = 0; i < DESCRIPTORS; i++) begin
-      if (describe_load && 3'(i) == arriving_count_q - 3'(load_arrived)) begin
+      if (describe_load && descriptor_count_t'(i) == arriving_count_q - descriptor_count_t'(load_arrived)) begin
         arriving_rows_q[i] <= candidate_rows;
       end
     end
@@ -258,7 +262,7 @@ module sequencer (
   assign context_free = context_count_q != 2'd3 || context_release;
   assign context_sum = {1'b0, context_head_q} + {1'b0, context_count_q};
   assign context_tail = (context_sum >= 3'd3) ? 2'(context_sum - 3'd3) : 2'(context_sum);
-  assign intake_pop = intake_count != 3'd0 && described_q != 3'd0 && !completion_full
+  assign intake_pop = intake_count != '0 && described_q != '0 && !completion_full
                       && (!head_moves || context_free);
   assign alloc_context = intake_pop && head_moves;
 
@@ -830,8 +834,40 @@ module sequencer (
       status_idle <= 1'b1;
     end else begin
       status_contexts <= context_count_q;
-      status_idle <= intake_count == 3'd0 && context_count_q == 2'd0 && completion_empty;
+      status_idle <= intake_count == '0 && context_count_q == 2'd0 && completion_empty;
     end
   end
+
+  // CHECKS
+  // The oldest fill is decided in the cycle its line-buffer row is ready, if its row and write cycle D+5 are free.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_fill_check
+    a_fill_ready_decided: assert property (@(posedge clk) disable iff (!rst_q_n)
+      fill_select[c] && !write_virtual[c] && (fill_rows_q != 7'd0 || fill_ready) && !sched_valid_q[6]
+      && write_row_free[c] && !bank0_blocked[c]
+      |-> fill_pop_next && fill_grant[c]);
+  end
+
+  // A fill decided at D leaves as the band write command at D+3.
+  a_fill_to_band_write: assert property (@(posedge clk) disable iff (!rst_q_n)
+    $past(fill_real_grant && rst_q_n, 3) && $past(rst_q_n, 2) && $past(rst_q_n)
+    |-> band_wr_valid && !band_wr_queue && band_wr_row == $past(write_insert_row, 3));
+
+  // A pass pair decided at G sends its first read to the grant registers at G.
+  a_pass_first_read: assert property (@(posedge clk) disable iff (!rst_q_n)
+    pass_grant |-> band_rd_valid && !band_rd_wb && band_rd_row == granted_read_row);
+
+  // and its second read at G+1.
+  a_pass_second_read: assert property (@(posedge clk) disable iff (!rst_q_n)
+    $past(pass_grant && rst_q_n) |-> band_rd_valid && !band_rd_wb && band_rd_row == $past(granted_second_row));
+
+  // Its first write leaves as the band write command at G+4, for the staging write at G+6.
+  a_pass_first_write: assert property (@(posedge clk) disable iff (!rst_q_n)
+    $past(pass_grant && rst_q_n, 4) && $past(rst_q_n, 3) && $past(rst_q_n, 2) && $past(rst_q_n)
+    |-> band_wr_valid && (bus_unzip_first || bus_zip_first) && band_wr_row == $past(granted_dest_first, 4));
+
+  // Its second write leaves at G+5, for the staging write at G+7.
+  a_pass_second_write: assert property (@(posedge clk) disable iff (!rst_q_n)
+    $past(pass_grant && rst_q_n, 5) && $past(rst_q_n, 4) && $past(rst_q_n, 3) && $past(rst_q_n, 2) && $past(rst_q_n)
+    |-> band_wr_valid && (bus_unzip_second || bus_zip_second) && band_wr_row == $past(granted_dest_second, 5));
 
 endmodule

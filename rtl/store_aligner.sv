@@ -2,28 +2,28 @@
 module store_aligner
   import lsu_pkg::*;
 (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         port_enable,
-  input  logic         scan_en,
-  input  logic         st_valid,
-  input  logic [511:0] st_data,
-  output logic         st_credit,
-  input  logic         pick_valid,
-  input  logic [1:0]   pick_index,
-  input  logic [41:0]  pick_line,
-  input  logic [5:0]   pick_offset,
-  input  logic [4:0]   pick_lines_m1,
-  input  logic [3:0]   pick_rows_m1,
-  input  logic [5:0]   pick_last_offset,
-  output logic         take,
-  output logic         write_valid,
-  output logic [1:0]   write_index,
-  output logic [41:0]  write_line,
-  output logic [511:0] write_data,
-  output logic [63:0]  write_mask,
-  output logic         write_last,
-  input  logic         write_accept
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       port_enable,
+  input  logic                       scan_en,
+  input  logic                       st_valid,
+  input  logic [511:0]               st_data,
+  output logic                       st_credit,
+  input  logic                       pick_valid,
+  input  logic [DESCRIPTOR_BITS-1:0] pick_index,
+  input  logic [41:0]                pick_line,
+  input  logic [5:0]                 pick_offset,
+  input  logic [4:0]                 pick_lines_m1,
+  input  logic [3:0]                 pick_rows_m1,
+  input  logic [5:0]                 pick_last_offset,
+  output logic                       take,
+  output logic                       write_valid,
+  output logic [DESCRIPTOR_BITS-1:0] write_index,
+  output logic [41:0]                write_line,
+  output logic [511:0]               write_data,
+  output logic [63:0]                write_mask,
+  output logic                       write_last,
+  input  logic                       write_accept
 );
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
@@ -42,13 +42,18 @@ module store_aligner
   logic                         previous_held_q;   // the row before current_slot_q is kept
 
   for (genvar s = 0; s < STORE_ROWS; s++) begin : g_row
+    logic row_enable;
+
+    // st_valid only selects, so it reaches the clock gates through one mux.
+    assign row_enable = st_valid ? ((write_slot_q == 2'(s)) | ~reset_n) : ~reset_n;
+
     for (genvar g = 0; g < 8; g++) begin : g_group
       logic        group_clk;
       logic [63:0] group_q;
 
       clock_gate u_gate (
         .clk(clk),
-        .enable((st_valid & (write_slot_q == 2'(s))) | ~reset_n),
+        .enable(row_enable),
         .test_enable(scan_en),
         .gated_clk(group_clk)
       );
@@ -62,18 +67,18 @@ module store_aligner
   end
 
   // CURRENT STORE
-  logic        store_active_q;
-  logic [1:0]  store_index_q;
-  logic [41:0] store_line_q;
-  logic [4:0]  store_lines_left_q;   // lines after the current one
-  logic [4:0]  store_rows_left_q;    // rows still to take from the buffer
-  logic        store_first_q;
-  logic        store_unaligned_q;
-  logic [5:0]  store_offset_q;
-  logic [5:0]  store_amount_q;
-  logic [5:0]  store_last_offset_q;
-  logic [63:0] store_carry_q;        // row bytes that belong to the next line
-  logic [63:0] pick_carry;
+  logic                       store_active_q;
+  logic [DESCRIPTOR_BITS-1:0] store_index_q;
+  logic [41:0]                store_line_q;
+  logic [4:0]                 store_lines_left_q; // lines after the current one
+  logic [4:0]                 store_rows_left_q;  // rows still to take from the buffer
+  logic                       store_first_q;
+  logic                       store_unaligned_q;
+  logic [5:0]                 store_offset_q;
+  logic [5:0]                 store_amount_q;
+  logic [5:0]                 store_last_offset_q;
+  logic [63:0]                store_carry_q;      // row bytes that belong to the next line
+  logic [63:0]                pick_carry;
 
   assign pick_carry = ~({64{1'b1}} >> pick_offset);
 
@@ -131,6 +136,20 @@ module store_aligner
   end
 
   // SLOT BOOKKEEPING
+  // Both outcomes of a row's present bit are prepared from the state, so st_valid only
+  // selects. A release wins over a new row, as a released slot is never written in the
+  // same cycle.
+  logic [STORE_ROWS-1:0] row_cleared;
+  logic [STORE_ROWS-1:0] row_kept;
+  logic [STORE_ROWS-1:0] row_written;
+
+  for (genvar s = 0; s < STORE_ROWS; s++) begin : g_present
+    assign row_cleared[s] = (release_previous & (previous_slot(current_slot_q) == 2'(s)))
+                            | (release_current & (current_slot_q == 2'(s)));
+    assign row_kept[s] = row_present_q[s] & ~row_cleared[s];
+    assign row_written[s] = (row_present_q[s] | (write_slot_q == 2'(s))) & ~row_cleared[s];
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       row_present_q <= '0;
@@ -138,15 +157,9 @@ module store_aligner
       current_slot_q <= 2'd0;
       previous_held_q <= 1'b0;
     end else begin
+      row_present_q <= st_valid ? row_written : row_kept;
       if (st_valid) begin
-        row_present_q[write_slot_q] <= 1'b1;
         write_slot_q <= next_slot(write_slot_q);
-      end
-      if (release_previous) begin
-        row_present_q[previous_slot(current_slot_q)] <= 1'b0;
-      end
-      if (release_current) begin
-        row_present_q[current_slot_q] <= 1'b0;
       end
       if (consume) begin
         current_slot_q <= next_slot(current_slot_q);
@@ -162,8 +175,9 @@ module store_aligner
   logic       credit_q;
   logic       send;
 
-  assign send = port_enable & (credit_pending_q != 3'd0);
+  assign send = credit_pending_q != 3'd0;
 
+  // The early reset gates only the credit register, as for the line buffer's credits.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_pending_q <= 3'd0;
@@ -173,7 +187,7 @@ module store_aligner
   end
 
   always_ff @(posedge clk) begin
-    credit_q <= send;
+    credit_q <= port_enable & send;
   end
 
   assign st_credit = credit_q;
@@ -214,10 +228,10 @@ module store_aligner
   assign line_mask = first_keep & last_keep;
 
   // ROTATOR AND WRITE STAGE
-  logic [1:0]  stage_index_q;
-  logic [41:0] stage_line_q;
-  logic [63:0] stage_mask_q;
-  logic        stage_last_q;
+  logic [DESCRIPTOR_BITS-1:0] stage_index_q;
+  logic [41:0]                stage_line_q;
+  logic [63:0]                stage_mask_q;
+  logic                       stage_last_q;
 
   byte_rotator u_rotator (
     .clk(clk),

@@ -32,7 +32,7 @@ module store_data_queue (
   // the next cycle unless the queue is full.
   clock_gate u_input_gate (
     .clk(clk),
-    .enable((rf_rd_valid && rf_rd_ready) || !rst_q_n),
+    .enable(rf_rd_valid ? (rf_rd_ready || !rst_q_n) : !rst_q_n),
     .test_enable(scan_en),
     .gated_clk(input_clk)
   );

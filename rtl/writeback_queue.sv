@@ -97,10 +97,13 @@ module writeback_queue (
     end
   end
 
+  // A stalled beat is kept, else the next one is taken, so rf_wr_ready only selects.
+  logic [143:0] held_beat;
+
+  assign held_beat = rf_wr_valid ? {rf_wr_strb, rf_wr_data} : next_beat;
+
   always_ff @(posedge clk) begin
-    if (rf_wr_ready || !rf_wr_valid) begin
-      {rf_wr_strb, rf_wr_data} <= next_beat;
-    end
+    {rf_wr_strb, rf_wr_data} <= rf_wr_ready ? next_beat : held_beat;
   end
 
   // CHECKS
