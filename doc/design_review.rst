@@ -34,7 +34,10 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
        next line follows at once.
      - low
      - The bound counts from the later of the two lines of a row (7 cycles without contention).
-     - Fill-latency assertion in the RTL, exercised by ``unaligned`` with gaps between lines
+     - Assertions on every stage of the fill path (``a_line_to_fill_ready``,
+       ``a_owed_line_to_fill_ready``, ``a_fill_ready_decided``, ``a_fill_pop_to_data``,
+       ``a_fill_to_band_write``), exercised by ``unaligned`` with gaps between lines and by every
+       other run
    * - 4
      - rst_n alone with lines in flight: the port cannot refuse them, credits are lost and old
        answers arrive as the next load's lines.
