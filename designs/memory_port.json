@@ -34,6 +34,7 @@
       "rtl/writeback_queue.sv",
       "rtl/lane_slice.sv",
       "rtl/element_zip.sv",
+      "rtl/band_cell.sv",
       "rtl/exchange.sv",
       "rtl/lsu_config.sv",
       "rtl/completion_queue.sv",

@@ -17,6 +17,7 @@
     "rtl/store_aligner.sv",
     "rtl/memory_port.sv",
     "rtl/element_zip.sv",
+    "rtl/band_cell.sv",
     "rtl/exchange.sv",
     "rtl/lsu_config.sv",
     "rtl/completion_queue.sv",

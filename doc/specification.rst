@@ -167,6 +167,12 @@ Exchange
 The exchange does the cross-slice part of each pass in the band. At most 128 bits cross any vertical
 cut between slices in each direction in any cycle, which the band's tracks can carry.
 
+It is built as four band cells (``band_cell``, instance ``u_exchange.g_cell[p].u_cell``), and cell p is
+placed below slice p. Cell p holds the hold registers of slice p as a source, the zip registers, the
+write-bus mux and the store register of slice p as a destination, and its own copy of the exchange's
+control registers, so that no mux select crosses the band. Data moves between cells only on two
+trunks, described below.
+
 Unzip. Each slice's output register holds {odds, evens} of its 128 bits after the local unzip. For a
 pair decided at G, the output registers hold row 2k in cycle G + 3 and row 2k+1 in cycle G + 4. Below
 each source slice s the exchange keeps two hold registers: ``holdA[s]`` (128 bits, row 2k, captured at
@@ -206,6 +212,33 @@ Fill. The write bus of slice d in cycle D + 3 is bits 128d to 128d + 127 of ``fi
 Store rows. For a store-out read decided at G, the band's store register captures the four output
 registers at G + 4 (512 bits with ``st_valid``) and the memory port takes the row at G + 5.
 
+Trunks. An east trunk and a west trunk run along the band, with one segment between each pair of
+neighbouring cells. A cell either passes a segment on or puts its own data on it, through one 2:1
+mux per bit. Unzip rows use the trunks in cycles G + 4 and G + 5, zip rows in cycles G + 3 and G + 4.
+Below, XA[s] is the evens of ``holdA[s]`` in G + 4 and its odds in G + 5, and XB[s] is the evens of
+out[s] in G + 4 and ``holdB[s]`` in G + 5. In a zip pass, half h of out[s] goes to slice
+2(s mod 2) + h.
+
+=========== ===== ================== ================================================
+segment     bits  unzip              zip
+=========== ===== ================== ================================================
+east, 0|1   64    XB[0]              high half of out[0], for slice 1
+east, 1|2   128   XB[1], XB[0]       out[1], for slices 2 and 3
+east, 2|3   64    XB[2]              high half of out[1], passed on by cell 2
+west, 1|0   64    XA[1]              low half of out[2], passed on by cell 1
+west, 2|1   128   XA[3], XA[2]       out[2], for slices 0 and 1
+west, 3|2   64    XA[3]              low half of out[3], for slice 2
+=========== ===== ================== ================================================
+
+In an unzip pass cell 1 passes XB[0] east and cell 2 passes XA[3] west. The longest path runs from
+the output register of slice 1 through the trunk muxes of cells 1 and 2 and the element zip and
+write-bus mux of cell 3 to the write register of slice 3. It has four mux levels and the wire across
+three slice columns. The cut nets are kept in synthesis, because a pass-through mux folded into the
+next cell's logic would put both of its inputs on the cut.
+
+The trunks carry one pass at a time. An unzip pair decided at G still uses them in G + 5, when a zip
+pair decided at G + 2 would send its evens, and the sequencer holds such a zip pair back by one cycle.
+
 Sequencer
 ---------
 
@@ -229,6 +262,8 @@ owning context.
   QUEUE_DEPTH credits for each lane and gets one back with each ``wb_pop`` pulse.
 - Store-out reads need a store credit. The sequencer holds STORE_ROWS credits and gets one back with
   each ``st_credit`` pulse.
+- A zip pair is not granted two cycles after an unzip pair, because both would need the exchange's
+  trunks in the same cycle (see Exchange). It may be granted one cycle later.
 - Write-backs go in micro-op order, rows 0 to R-1, with the four lanes in lock step. Store data is
   taken in the same order.
 

@@ -31,182 +31,80 @@ module exchange (
     rst_q_n <= rst_early_n;
   end
 
-  // CONTROL REGISTERS
-  logic       sel_unzip_first_q;
-  logic       sel_unzip_second_q;
-  logic       sel_zip_first_q;
-  logic       sel_zip_second_q;
-  logic [1:0] sel_eew_q;
-  logic       cap_unzip_first_q;
-  logic       cap_unzip_second_q;
-  logic       cap_zip_first_q;
-  logic       cap_zip_second_q;
-  logic [1:0] cap_eew_q;
-  logic       cap_store_q;
+  // TRUNKS
+  // Only the trunks join the cells, so that no more than 128 wires cross the
+  // middle cut in each direction and 64 the outer ones, which the band's
+  // tracks can take. The cut nets are kept so that synthesis cannot fold a
+  // cell's pass-through mux into its neighbour's logic, which would put both
+  // mux inputs on the cut.
+  logic [3:0][127:0] east_in;
+  logic [3:0][127:0] west_in;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [3:0][127:0] east_out;
+  logic [3:0][127:0] west_out;
+  // verilator lint_on UNUSEDSIGNAL
+  (* keep *) logic [63:0]  east_0_1;    // across the cut between slices 0 and 1
+  (* keep *) logic [127:0] east_1_2;
+  (* keep *) logic [63:0]  east_2_3;
+  (* keep *) logic [63:0]  west_1_0;
+  (* keep *) logic [127:0] west_2_1;
+  (* keep *) logic [63:0]  west_3_2;
+
+  assign east_0_1 = east_out[0][63:0];
+  assign east_1_2 = east_out[1];
+  assign east_2_3 = east_out[2][63:0];
+  assign west_1_0 = west_out[1][63:0];
+  assign west_2_1 = west_out[2];
+  assign west_3_2 = west_out[3][63:0];
+
+  assign east_in[0] = '0;
+  assign east_in[1] = {64'd0, east_0_1};
+  assign east_in[2] = east_1_2;
+  assign east_in[3] = {64'd0, east_2_3};
+  assign west_in[0] = {64'd0, west_1_0};
+  assign west_in[1] = west_2_1;
+  assign west_in[2] = {64'd0, west_3_2};
+  assign west_in[3] = '0;
+
+  // BAND CELLS
+  for (genvar p = 0; p < 4; p++) begin : g_cell
+    band_cell #(
+      .POSITION(p)
+    ) u_cell (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .slice_data(slice_data[p]),
+      .fill_data(fill_data[128*p +: 128]),
+      .bus_unzip_first(bus_unzip_first),
+      .bus_unzip_second(bus_unzip_second),
+      .bus_zip_first(bus_zip_first),
+      .bus_zip_second(bus_zip_second),
+      .bus_eew(bus_eew),
+      .hold_unzip_first(hold_unzip_first),
+      .hold_unzip_second(hold_unzip_second),
+      .hold_zip_first(hold_zip_first),
+      .hold_zip_second(hold_zip_second),
+      .hold_eew(hold_eew),
+      .store_capture(store_capture),
+      .east_in(east_in[p]),
+      .west_in(west_in[p]),
+      .east_out(east_out[p]),
+      .west_out(west_out[p]),
+      .write_data(write_data[p]),
+      .store_data(st_data[128*p +: 128])
+    );
+  end
+
+  // STORE VALID
+  logic cap_store_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      sel_unzip_first_q <= 1'b0;
-      sel_unzip_second_q <= 1'b0;
-      sel_zip_first_q <= 1'b0;
-      sel_zip_second_q <= 1'b0;
-      cap_unzip_first_q <= 1'b0;
-      cap_unzip_second_q <= 1'b0;
-      cap_zip_first_q <= 1'b0;
-      cap_zip_second_q <= 1'b0;
       cap_store_q <= 1'b0;
     end else begin
-      sel_unzip_first_q <= bus_unzip_first;
-      sel_unzip_second_q <= bus_unzip_second;
-      sel_zip_first_q <= bus_zip_first;
-      sel_zip_second_q <= bus_zip_second;
-      cap_unzip_first_q <= hold_unzip_first;
-      cap_unzip_second_q <= hold_unzip_second;
-      cap_zip_first_q <= hold_zip_first;
-      cap_zip_second_q <= hold_zip_second;
       cap_store_q <= store_capture;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    sel_eew_q <= bus_eew;
-    cap_eew_q <= hold_eew;
-  end
-
-  // HOLD AND ZIP REGISTERS
-  // hold_a and hold_b sit below source slice i, zip_even and zip_high below
-  // destination slice i, so no more than 128 bits cross a cut between slices.
-  logic [3:0][127:0] hold_a;
-  logic [3:0][63:0]  hold_b;
-  logic [3:0][127:0] zip_high;
-  logic [3:0][127:0] zip_first;
-
-  for (genvar i = 0; i < 4; i++) begin : g_hold
-    localparam int LOW = i >> 1;          // source slice of this part of row 2j
-    localparam int HIGH = 2 + (i >> 1);   // source slice of this part of row 2j+1
-    localparam int HALF = 64 * (i & 1);
-
-    logic              hold_a_clk;
-    logic              hold_b_clk;
-    logic              zip_even_clk;
-    logic              zip_high_clk;
-    logic [127:0]      hold_a_q;
-    logic [63:0]       hold_b_q;
-    logic [127:0]      zip_even_q;
-    logic [127:0]      zip_high_q;
-    logic [127:0]      zip_high_next;
-
-    clock_gate u_hold_a_gate (
-      .clk(clk),
-      .enable(cap_unzip_first_q || !rst_q_n),
-      .test_enable(scan_en),
-      .gated_clk(hold_a_clk)
-    );
-
-    clock_gate u_hold_b_gate (
-      .clk(clk),
-      .enable(cap_unzip_second_q || !rst_q_n),
-      .test_enable(scan_en),
-      .gated_clk(hold_b_clk)
-    );
-
-    clock_gate u_zip_even_gate (
-      .clk(clk),
-      .enable(cap_zip_first_q || !rst_q_n),
-      .test_enable(scan_en),
-      .gated_clk(zip_even_clk)
-    );
-
-    clock_gate u_zip_high_gate (
-      .clk(clk),
-      .enable(cap_zip_second_q || !rst_q_n),
-      .test_enable(scan_en),
-      .gated_clk(zip_high_clk)
-    );
-
-    element_zip u_zip_high (
-      .evens(zip_even_q[127:64]),
-      .odds(slice_data[HIGH][HALF +: 64]),
-      .eew(cap_eew_q),
-      .zipped(zip_high_next)
-    );
-
-    always_ff @(posedge hold_a_clk) begin
-      hold_a_q <= slice_data[i];
-    end
-
-    always_ff @(posedge hold_b_clk) begin
-      hold_b_q <= slice_data[i][127:64];
-    end
-
-    always_ff @(posedge zip_even_clk) begin
-      zip_even_q <= {slice_data[HIGH][HALF +: 64], slice_data[LOW][HALF +: 64]};
-    end
-
-    always_ff @(posedge zip_high_clk) begin
-      zip_high_q <= zip_high_next;
-    end
-
-    element_zip u_zip_first (
-      .evens(zip_even_q[63:0]),
-      .odds(slice_data[LOW][HALF +: 64]),
-      .eew(sel_eew_q),
-      .zipped(zip_first[i])
-    );
-
-    assign hold_a[i] = hold_a_q;
-    assign hold_b[i] = hold_b_q;
-    assign zip_high[i] = zip_high_q;
-  end
-
-  // WRITE BUSES
-  // Each slice holds {odds, evens} of its row after the local unzip. The evens
-  // of row 2k go to slices 0 and 1, those of row 2k+1 to slices 2 and 3.
-  logic [3:0][127:0] unzip_first;
-  logic [3:0][127:0] unzip_second;
-
-  assign unzip_first[0] = {hold_a[1][63:0], hold_a[0][63:0]};
-  assign unzip_first[1] = {hold_a[3][63:0], hold_a[2][63:0]};
-  assign unzip_first[2] = {slice_data[1][63:0], slice_data[0][63:0]};
-  assign unzip_first[3] = {slice_data[3][63:0], slice_data[2][63:0]};
-  assign unzip_second[0] = {hold_a[1][127:64], hold_a[0][127:64]};
-  assign unzip_second[1] = {hold_a[3][127:64], hold_a[2][127:64]};
-  assign unzip_second[2] = {hold_b[1], hold_b[0]};
-  assign unzip_second[3] = {hold_b[3], hold_b[2]};
-
-  for (genvar d = 0; d < 4; d++) begin : g_bus
-    always_comb begin
-      if (sel_unzip_first_q) begin
-        write_data[d] = unzip_first[d];
-      end else if (sel_unzip_second_q) begin
-        write_data[d] = unzip_second[d];
-      end else if (sel_zip_first_q) begin
-        write_data[d] = zip_first[d];
-      end else if (sel_zip_second_q) begin
-        write_data[d] = zip_high[d];
-      end else begin
-        write_data[d] = fill_data[128*d +: 128];
-      end
-    end
-  end
-
-  // STORE REGISTER
-  for (genvar i = 0; i < 4; i++) begin : g_store
-    logic         store_clk;
-    logic [127:0] store_q;
-
-    clock_gate u_store_gate (
-      .clk(clk),
-      .enable(cap_store_q || !rst_q_n),
-      .test_enable(scan_en),
-      .gated_clk(store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-      store_q <= slice_data[i];
-    end
-
-    assign st_data[128*i +: 128] = store_q;
   end
 
   always_ff @(posedge clk) begin
@@ -216,5 +114,11 @@ module exchange (
       st_valid <= cap_store_q;
     end
   end
+
+  // CHECKS
+  // A trunk carries one pass at a time. Zip rows use it in the two cycles
+  // after hold_zip_first, unzip rows in the two cycles after bus_unzip_first.
+  a_trunk_one_pass: assert property (@(posedge clk) disable iff (!rst_early_n || !rst_q_n)
+    !((bus_unzip_first || bus_unzip_second) && (hold_zip_first || bus_zip_first)));
 
 endmodule

@@ -147,8 +147,9 @@ module line_buffer
     $past(fill_pop && reset_n, 3) && $past(reset_n, 2) && $past(reset_n)
     |-> $past(read_enable_q, 2) && $past(read_address_q, 2) == $past(read_pointer_q, 3) && fill_data == $past(read_data));
 
-  // The line-buffer rows are never over-counted.
+  // The line-buffer rows are never over-counted. Written as a step from a counted state, so that a
+  // random start before the first reset does not fire it.
   a_free_rows: assert property (@(posedge clk) disable iff (!reset_n)
-    free_q <= 7'(LINE_BUFFER_ROWS));
+    $past(!reset_n) || $past(free_q <= 7'(LINE_BUFFER_ROWS)) |-> free_q <= 7'(LINE_BUFFER_ROWS));
 
 endmodule

@@ -475,6 +475,7 @@ module sequencer (
   // One read decision a cycle, oldest context first. A pass pair holds the
   // read port for the next cycle too.
   logic       pair_second_q;
+  logic       unzip_gap_q;
   logic [5:0] second_row_q;
   logic       second_unzip_q;
   logic [1:0] second_eew_q;
@@ -494,7 +495,8 @@ module sequencer (
     assign store_select[c] = read_pending[c] && context_store[c]
                              && (older[c] & read_pending & context_store) == 3'd0;
     assign dest_blocked = read_dest_bank[c] ? bank1_blocked[c] : bank0_blocked[c];
-    assign pass_request[c] = read_pass[c] && read_ready[c] && read_dest_free[c] && !dest_blocked && slot7_free;
+    assign pass_request[c] = read_pass[c] && read_ready[c] && read_dest_free[c] && !dest_blocked && slot7_free
+                             && !(context_store[c] && unzip_gap_q);
     assign final_request[c] = !read_pass[c] && read_ready[c]
                               && (context_store[c] ? store_select[c] && (!read_real[c] || store_ok)
                                                    : wb_select[c] && wb_ok);
@@ -538,11 +540,15 @@ module sequencer (
   assign wb_grant = (read_grant & ~read_pass & ~context_store) != 3'd0;
   assign store_grant = (read_grant & ~read_pass & context_store & read_real) != 3'd0;
 
+  // A zip pair two cycles after an unzip pair would need the exchange's
+  // trunks in the unzip pair's last cycle, so it waits one more cycle.
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       pair_second_q <= 1'b0;
+      unzip_gap_q <= 1'b0;
     end else begin
       pair_second_q <= pass_grant;
+      unzip_gap_q <= pair_second_q && second_unzip_q;
     end
   end
 
