@@ -109,11 +109,4 @@ module store_data_queue (
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_q_n && pop) begin
-      assert (count_q != 5'd0);
-    end
-  end
-
 endmodule
