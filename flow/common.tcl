@@ -6,20 +6,39 @@ set platform $::env(PLATFORM_DIR)
 source [file join $flow_dir outline.tcl]
 source [file join $flow_dir $level.tcl]
 
+# A trial run may change settings from a file of its own.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  source $::env(FLOW_TRIAL)
+}
+
 set_thread_count $::env(THREADS)
 
-# Cell and macro views, at the slow corner but for partition views. Macro
-# views come last, so the standard cells set the units.
-proc read_timing_views {{corner SS}} {
-  global platform macro_libs
-  foreach vt {R L SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+# Cell and macro views of one corner, or of several (slow, typical, fast)
+# in one session. Macro views come last, so the standard cells set the
+# units. A partition's view is named after its corner; the fakeregfile has
+# one view, which serves every corner.
+set corner_codes {slow SS typical TT fast FF}
+
+proc read_timing_views {{corners slow}} {
+  global platform macro_libs corner_codes
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach file $macro_libs {
-    read_liberty $file
+  foreach corner $corners {
+    set code [dict get $corner_codes $corner]
+    set option {}
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach vt {R L SL} {
+      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_$release.lib.gz
+      }
+      read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
+    }
+    foreach file $macro_libs {
+      read_liberty {*}$option [string map [list _slow.lib _$corner.lib] $file]
+    }
   }
 }
 
@@ -82,10 +101,15 @@ proc strict_query {query args} {
   return [::flow_plain_$query {*}$args]
 }
 
-proc load_checkpoint {stage} {
+# Stages behind the clock tree read the constraints with the tree built,
+# so port budgets count from the registers' mean clock arrival.
+proc load_checkpoint {stage {corners slow}} {
   global results
   read_db [file join $results $stage.odb]
-  read_timing_views
+  read_timing_views $corners
+  if {$stage ni {floorplan scan_swap grid place_global scan_stitch placed}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
 }
 
@@ -104,4 +128,132 @@ proc report_placed_timing {tag} {
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
+}
+
+# CLOCK ARRIVALS
+# Latency of every register clock pin of a clock at one corner, midway
+# between early and late, from the same measure that sets the port budgets.
+# A hardened block counts with the latency inside it, which its timing view
+# gives as the clock tree path of its clock pin.
+proc clock_sinks {clock corner} {
+  set ::clock_tree_built 1
+  set found [::clock_arrival::sinks $clock]
+  set sinks {}
+  if {[dict exists $found $corner]} {
+    dict for {pin time} [dict get $found $corner] {
+      dict set sinks [get_full_name $pin] $time
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} {
+      continue
+    }
+    set inside [block_clock_latency [$master getName] $corner]
+    if {$inside eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/clk]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\([get_name [get_clocks $clock]] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      dict set sinks [$inst getName]/clk [expr {($early + $late) / 2.0 + $inside}]
+    }
+  }
+  return $sinks
+}
+
+proc block_clock_latency {master corner} {
+  global macro_libs
+  foreach file $macro_libs {
+    if {[file tail $file] ne "${master}_slow.lib"} {
+      continue
+    }
+    set handle [open [string map [list _slow.lib _$corner.lib] $file]]
+    set text [read $handle]
+    close $handle
+    # The views tabulate the clock tree path against the clock pin's slew;
+    # the third entry stands for the slews that the top's tree gives.
+    set times {}
+    foreach kind {min max} {
+      set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+      if {$at < 0} {
+        continue
+      }
+      if {[regexp {values\(\s*"([^"]+)"} [string range $text $at end] -> row]} {
+        set entries [split [string map {" " ""} $row] ,]
+        lappend times [lindex $entries [expr {min(2, [llength $entries] - 1)}]]
+      }
+    }
+    if {[llength $times] == 2} {
+      return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    }
+  }
+  return ""
+}
+
+# Earliest, mean and latest sink of each clock at each corner, into a
+# report of its own and the log.
+proc report_clock_arrivals {tag {clocks {}} {corners {slow fast}}} {
+  global results
+  if {[llength $clocks] == 0} {
+    set clocks [lmap clock [all_clocks] {get_name $clock}]
+  }
+  set file [open [file join $results $tag.clock.rpt] w]
+  set summary {}
+  foreach corner $corners {
+    foreach clock $clocks {
+      set sinks [clock_sinks $clock $corner]
+      if {[dict size $sinks] == 0} {
+        continue
+      }
+      set times [lsort -real [dict values $sinks]]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set earliest [lindex [lsort -real -stride 2 -index 1 $sinks] 0]
+      set latest [lindex [lsort -real -stride 2 -index 1 $sinks] end-1]
+      set line [format "%-8s %-9s sinks %6d  min %6.1f  mean %6.1f  max %6.1f  skew %6.1f ps  (earliest %s, latest %s)" \
+        $corner $clock [llength $times] [lindex $times 0] $mean [lindex $times end] \
+        [expr {[lindex $times end] - [lindex $times 0]}] $earliest $latest]
+      puts $file $line
+      puts "clock: $line"
+      dict set summary $corner $clock [list [lindex $times 0] $mean [lindex $times end]]
+      foreach pin [dict keys $sinks] {
+        if {[string match */clk $pin]} {
+          puts $file [format "    block pin %-24s %6.1f ps with its inner tree" $pin [dict get $sinks $pin]]
+        }
+      }
+    }
+  }
+  close $file
+  return $summary
+}
+
+# PINS CLEAR OF THE STRAPS
+# The supply straps drop by via stacks onto the rails along the die's
+# edges, and a pin beside such a stack leaves the router no legal way in.
+# Each pair of vertical straps closes its stretch of the north and south
+# edges to pins, and each pair of horizontal straps its stretch of the
+# west and east edges.
+proc strap_exclusions {} {
+  global die_size strap_pitch vertical_strap
+  lassign $die_size width height
+  set clearance 0.25
+  set options {}
+  set pairs [list $vertical_strap {top bottom} $width]
+  if {[info exists ::horizontal_strap]} {
+    lappend pairs $::horizontal_strap {left right} $height
+  }
+  foreach {strap edges length} $pairs {
+    lassign $strap strap_width spacing offset
+    for {set at $offset} {$at < $length} {set at [expr {$at + $strap_pitch}]} {
+      set begin [format %.3f [expr {max(0.0, $at - $clearance)}]]
+      set end [format %.3f [expr {min($length, $at + 2 * $strap_width + $spacing + $clearance)}]]
+      foreach edge $edges {
+        lappend options -exclude $edge:$begin-$end
+      }
+    }
+  }
+  return $options
 }

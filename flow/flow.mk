@@ -1,5 +1,7 @@
 # PLACE AND ROUTE STAGES
-# make floorplan|scan-swap|grid|place-global|scan-stitch|place|views|check-floorplan LEVEL=<level>
+# make floorplan|scan-swap|grid|place-global|scan-stitch|place|cts|global-route|route|eco|final|views|check-floorplan LEVEL=<level>
+# make layout LEVEL=<level>: to GDS, and for a partition its views too
+# make signoff: every level to GDS, then the whole sign-off run of each
 # PNR_RUN comes from the tool settings in tools/.
 
 LEVEL ?= lane_slice
@@ -11,7 +13,7 @@ PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 PARTITIONS := lane_slice memory_port
 VIEW_CORNERS := slow typical fast
-STAGES := floorplan scan_swap grid place_global scan_stitch placed
+STAGES := floorplan scan_swap grid place_global scan_stitch placed cts cts_repair global_route route eco final
 
 .SECONDEXPANSION:
 
@@ -33,13 +35,19 @@ define run_stage
 	@test -f $(BUILD)/$(1)/$(3) || { echo "$(1): $(or $(4),$(2)) wrote no $(3)"; exit 1; }
 endef
 
-.PHONY: floorplan scan-swap grid place-global scan-stitch place views check-floorplan
+.PHONY: floorplan scan-swap grid place-global scan-stitch place cts global-route route eco final layout views check-floorplan
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 scan-swap: $(BUILD)/$(LEVEL)/scan_swap.odb
 grid: $(BUILD)/$(LEVEL)/grid.odb
 place-global: $(BUILD)/$(LEVEL)/place_global.odb
 scan-stitch: $(BUILD)/$(LEVEL)/scan_stitch.odb
 place: $(BUILD)/$(LEVEL)/placed.odb $(BUILD)/$(LEVEL)/placed.png
+cts: $(BUILD)/$(LEVEL)/cts_repair.odb
+global-route: $(BUILD)/$(LEVEL)/global_route.odb
+route: $(BUILD)/$(LEVEL)/route.odb
+eco: $(BUILD)/$(LEVEL)/eco.odb
+final: $(BUILD)/$(LEVEL)/final/$(LEVEL).gds $(BUILD)/$(LEVEL)/final.png
+layout: final $(if $(filter $(LEVEL),$(PARTITIONS)),views)
 views: $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)/views/$(LEVEL)_$(c).lib)
 
 # Placed layouts for the early sign-off run.
@@ -68,6 +76,26 @@ $(BUILD)/%/scan_stitch.odb: flow/scan_stitch.tcl $(BUILD)/%/place_global.odb
 $(BUILD)/%/placed.odb: flow/place_detail.tcl $(BUILD)/%/scan_stitch.odb
 	$(call run_stage,$*,place_detail,placed.odb)
 
+$(BUILD)/%/cts.odb: flow/cts.tcl $(BUILD)/%/placed.odb
+	$(call run_stage,$*,cts,cts.odb)
+
+$(BUILD)/%/cts_repair.odb: flow/cts_repair.tcl $(BUILD)/%/cts.odb
+	$(call run_stage,$*,cts_repair,cts_repair.odb)
+
+$(BUILD)/%/global_route.odb: flow/global_route.tcl $(BUILD)/%/cts_repair.odb
+	$(call run_stage,$*,global_route,global_route.odb)
+
+$(BUILD)/%/route.odb: flow/route.tcl $(BUILD)/%/global_route.odb
+	$(call run_stage,$*,route,route.odb)
+
+# ECO_PARASITICS names a sign-off run's parasitics folder of the same layout.
+ECO_PARASITICS ?=
+$(BUILD)/%/eco.odb: flow/eco.tcl $(BUILD)/%/route.odb
+	$(call run_stage,$*,eco,eco.odb,,ECO_PARASITICS=$(ECO_PARASITICS))
+
+$(BUILD)/%/final.odb: flow/final.tcl $(BUILD)/%/eco.odb
+	$(call run_stage,$*,final,final.odb)
+
 $(BUILD)/%/place_global.def: $(BUILD)/%/place_global.odb ;
 $(BUILD)/%/scan_stitch.def $(BUILD)/%/scan_stitch.v: $(BUILD)/%/scan_stitch.odb ;
 $(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
@@ -77,18 +105,74 @@ $(BUILD)/%/placed.png: flow/picture.tcl $(BUILD)/%/placed.odb
 	$(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	|| { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
+$(BUILD)/%/final.png: flow/picture.tcl $(BUILD)/%/final.odb
+	LEVEL=$* RESULTS=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) STAGE=final \
+	$(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$*/logs/picture_final.log; exit 1; }
+
+# GDS
+# The routed DEF is streamed with the cells' layouts by KLayout. The
+# technology file lists every LEF by its full path, because a relative one
+# counts from the DEF's folder and the vias would be lost. The fakeregfile
+# has no layout of its own, and a partition's layout comes from its own GDS.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_ALLOW_EMPTY := fakeregfile_64x64
+LEFS_lane_slice := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+LEFS_memory_port := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+LEFS_segment_lsu := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+BLOCK_GDS_segment_lsu := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).gds)
+
+define level_gds
+$(BUILD)/$(1)/final/$(1).lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $$(@D)
+	sed -e 's|<base-path>.*</base-path>|<base-path>$$(abspath $(PLATFORM_DIR)/KLayout)</base-path>|' \
+	    -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$$(CELL_LEFS) $$(LEFS_$(1)),<lef-files>$$(abspath $$(lef))</lef-files>)|' \
+	    $$< > $$@
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final/$(1).lyt $$(BLOCK_GDS_$(1))
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz \
+	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
+	  -rd in_files="$(CELL_GDS) $$(BLOCK_GDS_$(1))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/$(1)/final/$(1).lyt -rd out_file=$$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(PARTITIONS) segment_lsu,$(eval $(call level_gds,$(level))))
+
+# SIGN-OFF RUNS
+# Timing, limits and clocks of one level between layouts, and the whole
+# run. Only one whole run goes at a time, partitions first.
+.PHONY: signoff-slack signoff-full signoff
+signoff-slack:
+	signoff run signoff/$(LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(LEVEL).slack
+
+signoff-full:
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL).full
+
+.PHONY: $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level))
+$(foreach level,$(PARTITIONS) segment_lsu,layout-$(level)):
+	$(MAKE) --no-print-directory layout LEVEL=$(patsubst layout-%,%,$@)
+
+signoff:
+	$(MAKE) -j2 $(foreach p,$(PARTITIONS),layout-$(p))
+	$(MAKE) --no-print-directory layout-segment_lsu
+	for level in $(PARTITIONS) segment_lsu; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || exit 1; done
+
 # Partitions run side by side, four threads each.
 $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/%): THREADS = 4
 
-# Partition views for the top, from the placed partition, one corner a
-# session.
+# Partition views for the top, from the routed partition (VIEW_SOURCE),
+# one corner a session.
+VIEW_SOURCE ?= final
 define partition_views
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: flow/views.tcl $(BUILD)/$(1)/placed.odb
-	$$(call run_stage,$(1),views,views/$(1)_slow.lib,views_slow,VIEW_CORNER=slow)
-$(BUILD)/$(1)/views/$(1)_typical.lib: flow/views.tcl $(BUILD)/$(1)/placed.odb
-	$$(call run_stage,$(1),views,views/$(1)_typical.lib,views_typical,VIEW_CORNER=typical)
-$(BUILD)/$(1)/views/$(1)_fast.lib: flow/views.tcl $(BUILD)/$(1)/placed.odb
-	$$(call run_stage,$(1),views,views/$(1)_fast.lib,views_fast,VIEW_CORNER=fast)
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: flow/views.tcl $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+	$$(call run_stage,$(1),views,views/$(1)_slow.lib,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE))
+$(BUILD)/$(1)/views/$(1)_typical.lib: flow/views.tcl $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+	$$(call run_stage,$(1),views,views/$(1)_typical.lib,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE))
+$(BUILD)/$(1)/views/$(1)_fast.lib: flow/views.tcl $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+	$$(call run_stage,$(1),views,views/$(1)_fast.lib,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE))
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
 $(BUILD)/segment_lsu/floorplan.odb: \

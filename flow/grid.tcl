@@ -12,14 +12,17 @@ if {$grid_kind eq "block"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   lassign $strap_layers vertical horizontal
-  add_pdn_stripe -grid core -layer $vertical -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-  add_pdn_stripe -grid core -layer $horizontal -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+  lassign $vertical_strap width spacing offset
+  add_pdn_stripe -grid core -layer $vertical -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
+  lassign $horizontal_strap width spacing offset
+  add_pdn_stripe -grid core -layer $horizontal -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers [list M2 $vertical]
   add_pdn_connect -grid core -layers [list $vertical $horizontal]
 
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo $macro_halo
-  add_pdn_stripe -grid macros -layer $vertical -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
+  lassign $vertical_strap width spacing
+  add_pdn_stripe -grid macros -layer $vertical -width $width -spacing $spacing -pitch $macro_strap_pitch -offset 0.5
   add_pdn_connect -grid macros -layers [list M4 $vertical]
   add_pdn_connect -grid macros -layers [list $vertical $horizontal]
 } else {
@@ -31,9 +34,11 @@ if {$grid_kind eq "block"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   lassign $strap_layers drop horizontal vertical
-  add_pdn_stripe -grid core -layer $drop -width 0.544 -spacing 0.224 -pitch $strap_pitch -offset 1.0
-  add_pdn_stripe -grid core -layer $horizontal -width 1.6 -spacing 1.0 -pitch $upper_strap_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer $vertical -width 1.6 -spacing 1.0 -pitch $upper_strap_pitch -offset 2.0
+  lassign $vertical_strap width spacing offset
+  add_pdn_stripe -grid core -layer $drop -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
+  lassign $upper_strap width spacing offset
+  add_pdn_stripe -grid core -layer $horizontal -width $width -spacing $spacing -pitch $upper_strap_pitch -offset $offset
+  add_pdn_stripe -grid core -layer $vertical -width $width -spacing $spacing -pitch $upper_strap_pitch -offset $offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers [list M2 $drop]
   add_pdn_connect -grid core -layers [list $drop $horizontal]

@@ -19,6 +19,8 @@ set grid_kind block
 set grid_pin_layer M6
 set strap_layers {M5 M6}
 set strap_pitch 5.4
+set vertical_strap {0.12 0.072 0.3}     ;# width, spacing, offset of each VDD and VSS pair
+set horizontal_strap {0.288 0.096 0.513}
 set macro_strap_pitch 2.16
 
 # PLACEMENT
@@ -27,3 +29,31 @@ set place_density 0.55
 # SCAN
 set scan_band_height 2.7
 set scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
+
+# CLOCK TREE
+# The tree is estimated on M5, the low-resistance layer that it is routed
+# on, and built to a fixed latency so that both partitions reach the top
+# alike. The staging macros' clock pins hang on the register tree.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_latency_target 200       ;# mean register latency at the slow corner, ps
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set clone_clock_gates 1           ;# st_valid and scan_en reach the store-row clock gates late
+
+# TIMING REPAIR
+# Hold inside a partition reads a few ps worse in flat timing than alone.
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment {M2 0.2 M3 0.25 M4 0.15 M5 0.25 M6 0.15}  ;# the rotators load the horizontal layers
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 5

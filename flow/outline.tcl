@@ -1,8 +1,8 @@
 # SYNTHESIZED AREAS
 # Standard-cell area of each partition's synthesized netlist in um2, at
-# QUEUE_DEPTH = 12, without its macros, whose area comes from their LEF.
-set slice_cell_area 1461.6
-set port_cell_area 3738.3
+# QUEUE_DEPTH = 14, without its macros, whose area comes from their LEF.
+set slice_cell_area 1632.5
+set port_cell_area 3945.3
 set macro_area [expr {8.36 * 28.0}]
 set slice_utilization 0.54
 set port_utilization 0.46

@@ -16,7 +16,12 @@ set stage placed
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
-read_def [file join $results $stage.def]
+# The final layout's DEF is the hand-off copy under final/.
+if {$stage eq "final"} {
+  read_def [file join $results final $level.def]
+} else {
+  read_def [file join $results $stage.def]
+}
 
 # Supplies hidden, so the cells and partitions show.
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

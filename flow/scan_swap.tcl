@@ -34,8 +34,13 @@ foreach inst [$block getInsts] {
     lappend pins $pin [[$inst findITerm $pin] getNet]
   }
   set inst_name [$inst getName]
+  set group [$inst getGroup]
   $inst rename ${inst_name}_plain
   set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+    $group addInst $scan_inst
+  }
   foreach {pin net} $pins {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net

@@ -10,6 +10,7 @@ foreach partition $partition_masters {
 set slice_orientations {R0 R0 MY MY}  ;# slices 2 and 3 face the band centre
 set macro_halo 0.54
 set row_halo_x [expr {$slice_gap / 2.0 + 0.054}]  ;# no rows between slices
+set band_region_height 5.4         ;# rows of the band that hold each slice's exchange registers
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
@@ -22,6 +23,8 @@ set grid_kind top
 set grid_pin_layer M9
 set strap_layers {M7 M8 M9}
 set strap_pitch 10.8
+set vertical_strap {0.544 0.224 1.0}    ;# M7: width, spacing, offset of each VDD and VSS pair
+set upper_strap {1.6 1.0 2.0}          ;# M8 and M9
 set upper_strap_pitch 21.6
 
 # PLACEMENT
@@ -30,3 +33,33 @@ set place_density 0.60
 # SCAN
 set scan_band_height 2.7
 set scan_chains {{scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] axi_aclk}}
+
+# CLOCK TREE
+# clk runs as a trunk up the control column and along the band to its
+# centre, where the balanced tree to the partitions and the top's own
+# registers starts. axi_aclk gets its own tree, delayed at its root to the
+# latency of the clk registers.
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 40
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 40.0
+set trunk_layers M6-M7
+set macro_clock_pins {}
+set latency_limit 595
+set skew_limit 100
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment {M2 0.3 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 5

@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 # timing model is written without the SDC's driving cell on the inputs,
 # which would otherwise be counted into every arc and again by the top.
 set corner $::env(VIEW_CORNER)
-read_db [file join $results placed.odb]
-read_timing_views [dict get {slow SS typical TT fast FF} $corner]
+set source_stage $::env(VIEW_SOURCE)
+read_db [file join $results $source_stage.odb]
+read_timing_views $corner
 set views [file join $results views]
 file mkdir $views
 set source [open $::env(SDC)]
@@ -19,8 +20,18 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $copy
 set ::env(SDC) [file join $views $level.$corner.sdc]
+
+# Behind the tree the clock is propagated and the model carries the
+# partition's own latency.
+if {$source_stage ni {placed}} {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {$source_stage in {route eco final}} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]

@@ -427,9 +427,10 @@ def check_port(check, settings, placed, masters):
 
     rules = [
         (r"clk", centred("north", port_width / 2.0)),
+        (r"scan_en", lambda name, point, actual: actual == "north" and abs(point[0] - port_width / 2.0) <= 5.0),
         (r"(fill_data|st_data)\[\d+\]", below_slice),
         (r"l2_.*", on_side("south")),
-        (r"(op_|fill_ready|fill_pop|st_valid|st_credit|st_done|cfg_|ev_|rst_n|scan_).*", on_side("west")),
+        (r"(op_|fill_ready|fill_pop|st_valid|st_credit|st_done|cfg_|ev_|rst_n|scan_in|scan_out).*", on_side("west")),
     ]
     check_pins(check, placed, rules, TARGETS["memory_port"]["top_layer"])
 

@@ -36,4 +36,4 @@ set north_pins [get_ports rf_*]
 set south_pins [get_ports {rd_* wr_* out_data* wb_pop sq_push ev_* rst_n scan_*}]
 set_io_pin_constraint -pin_names $north_pins -region top:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 {*}[strap_exclusions]

@@ -38,6 +38,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$port_width / 2.0}] $port_height] \
   -force_to_die_boundary
 
+# The scan enable reaches every register and clock gate of the port within
+# the band budget, so it enters beside the clock in the middle of the north
+# edge rather than at the far west end.
+place_pin -pin_name scan_en -layer $pin_layer_vertical \
+  -location [list [expr {$port_width / 2.0 + 3.0}] $port_height] -force_to_die_boundary
+
 for {set lane 0} {$lane < 4} {incr lane} {
   set x0 [slice_column_x $lane]
   set x1 [expr {$x0 + $slice_width}]
@@ -48,9 +54,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_io_pin_constraint -pin_names [get_ports $names] -region top:$x0-$x1
 }
 
-foreach inst $macros {
-  set box [[$block findInst $inst] getBBox]
-  set index [lsearch -exact $macros $inst]
+# Each macro's L2 bits spread over its eighth of the south edge, so that
+# the pins leave enough horizontal tracks along the edge between them.
+set share [expr {$port_width / [llength $macros]}]
+for {set index 0} {$index < [llength $macros]} {incr index} {
   set names {}
   for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} {
     lappend names "l2_rd_data\[$bit\]" "l2_req_wdata\[$bit\]"
@@ -58,13 +65,13 @@ foreach inst $macros {
   for {set bit [expr {8 * $index}]} {$bit < 8 * ($index + 1)} {incr bit} {
     lappend names "l2_req_wmask\[$bit\]"
   }
-  set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $logic_column_width / 2.0}]
-  set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $logic_column_width / 2.0}]
-  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[expr {max(0, $x0)}]-[expr {min($port_width, $x1)}]
+  set x0 [format %.3f [expr {$index * $share}]]
+  set x1 [format %.3f [expr {($index + 1) * $share}]]
+  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:$x0-$x1
 }
 
 set_io_pin_constraint -pin_names [get_ports {l2_rd_valid l2_rd_credit l2_req_valid l2_req_ready l2_req_write l2_req_addr*}] \
   -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {op_* fill_ready fill_pop st_valid st_credit st_done cfg_* ev_* rst_n scan_*}] \
+set_io_pin_constraint -pin_names [get_ports {op_* fill_ready fill_pop st_valid st_credit st_done cfg_* ev_* rst_n scan_in* scan_out*}] \
   -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 {*}[strap_exclusions]

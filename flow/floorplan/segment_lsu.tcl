@@ -24,6 +24,45 @@ for {set lane 0} {$lane < 4} {incr lane} {
     -location [list [expr {$column_width + [slice_column_x $lane]}] $slice_y] -exact
 }
 
+# BAND COLUMNS
+# The exchange keeps each slice's hold and store registers, and the band's
+# copy of the grants for that slice, below the slice itself, so that only
+# the cross-slice part of a pass runs along the band. Each group is held to
+# the lower rows of the band under its slice column. The placer closes a
+# region to all other cells, so the upper rows stay free for the muxes,
+# buffers and clock cells around them.
+set band_y0 [ord::microns_to_dbu $port_height]
+set band_y1 [ord::microns_to_dbu [expr {$port_height + $band_region_height}]]
+set grant_widths {slice_rd_eew_q 2 slice_rd_row_q 6 slice_rd_strb_q 16 slice_rd_unzip_q 1 slice_rd_valid_q 1
+  slice_rd_wb_q 1 slice_wr_queue_q 1 slice_wr_row_q 6 slice_wr_valid_q 1}
+set groups {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set x0 [expr {$column_width + [slice_column_x $lane] - $slice_gap / 2.0}]
+  set x1 [expr {$column_width + [slice_column_x $lane] + $slice_width + $slice_gap / 2.0}]
+  set region [odb::dbRegion_create $block band_lane$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] $band_y0 [ord::microns_to_dbu $x1] $band_y1
+  dict set groups $lane [odb::dbGroup_create $region band_lane$lane]
+}
+set grouped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set lane ""
+  if {[regexp {^(slice_\w+_q)\\?\[(\d+)\\?\]} $name -> register bit] && [dict exists $grant_widths $register]} {
+    set lane [expr {$bit / [dict get $grant_widths $register]}]
+  } else {
+    regexp {^u_exchange\.g_(?:cell|hold|store)\\?\[(\d)\\?\]\.} $name -> lane
+  }
+  if {$lane ne ""} {
+    [dict get $groups $lane] addInst $inst
+    incr grouped
+  }
+}
+if {$grouped == 0} {
+  error "segment_lsu: no exchange or grant register matches a band column"
+}
+puts "band registers held below their slice: $grouped"
+
 # PINS ON PARTITION EDGES
 # A register-file or L2 port whose partition pin lies on the die edge gets
 # its pin on top of that pin, so the net needs no top-level wire.
@@ -84,4 +123,4 @@ if {[llength $south] > 0} {
   set_io_pin_constraint -pin_names $south -region bottom:*
 }
 set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 {*}[strap_exclusions]

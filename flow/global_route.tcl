@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint cts_repair {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# GLOBAL ROUTE
+foreach {layer share} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file [file join $results global_route.congestion.rpt] -allow_congestion -verbose
+
+# REPAIR ON ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -allow_congestion -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+set file [file join $results global_route.timing.rpt]
+report_worst_slack -max -digits 1 > $file
+report_tns -max -digits 1 >> $file
+report_worst_slack -min -digits 1 >> $file
+report_tns -min -digits 1 >> $file
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_arrivals global_route
+report_design_area
+
+# Detailed routing starts only where the global route shows that it can
+# close. Otherwise the stage fails, and leaves its database under another
+# name for a look at the crowded places.
+set crowded [file join $results global_route.crowded.rpt]
+if {![check_routability -allow_congestion -report_file $crowded]} {
+  write_db [file join $results global_route.crowded.odb]
+  error "$level: the global route will not close in detailed routing; see $crowded"
+}
+save_checkpoint global_route
