@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who had only the
 requirements and the plan. Each row is a fault that they showed with a failing case, the fix that the
-plan now carries, and the test or run that covers it. A second reading of the plan added rows 12 to 15.
+plan now carries, and the test or run that covers it. A second reading of the plan added rows 12 to 15, and row 16 came from the first global route of
+the top.
 Test names are the testbench runs (``+test=NAME``) unless a run or a script is named.
 
 .. list-table::
@@ -124,3 +125,14 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
      - Only the lines that vl covers are requested, the other rows are marked filled, and each
        write-back beat carries a 16-bit strobe derived from vl.
      - ``partial`` (partial vl at every nf and EEW, unaligned bases)
+   * - 16
+     - Global route of the top: about 475 wires cross every cut of the band against about 475
+       horizontal tracks, because each destination's write-bus mux takes every source bus as an
+       input, so twice the bits that move in a cycle cross as wires.
+     - high
+     - The exchange is four band cells on an east and a west trunk; each cell passes a trunk segment
+       on or puts its own data on it, so 128 data wires cross the centre cut each way and 64 the
+       outer cuts. A zip pair waits one cycle after an unzip pair, which would need the trunks in
+       the same cycle.
+     - Wire count per cut on the synthesized top (128/128 at the centre, 64/64 outside), and the
+       global-route congestion map of the top (not yet rerun)

@@ -1,0 +1,57 @@
+Partitions to GDS and their first whole sign-off runs
+=====================================================
+
+The lane slice and the memory port were taken from placement through the clock tree, timing repair at
+the slow and fast corners, global and detailed routing, an ECO stage, fill and GDS, and each had one
+whole ``signoff run``. RTL of commit 3369227 (QUEUE_DEPTH 14, six descriptors); flow scripts as they
+stood then, committed later with this record. The whole runs ended at 17:45 (lane_slice) and 18:10
+(memory_port).
+
+==================== ================ ================ ===============================
+figure               lane_slice       memory_port      limit
+==================== ================ ================ ===============================
+die (um)             51.6 x 75.6      211.0 x 59.9
+utilization          68.4 %           56.5 %           54 % / 46 % at synthesis
+setup WNS, SS        +31.7 ps         +6.6 ps          0
+hold WNS, FF         +7.5 ps          +9.8 ps          0
+shift setup, SS      +6.42 ns         +6.47 ns         0
+clock latency, SS    195 ps           196 ps           partition share of 595 ps
+clock skew           17 ps            22 ps            100 ps over the assembly
+router markers, DRC  0, 0             0, 0             0
+power (workload)     21.0 mW          79.6 mW
+static IR drop       0.78 %           0.79 %           1 % per partition
+line / branch cov.   100 / 100 %      100 / 99.3 %     90 %
+mutants caught       90 % / 85 %      96.7 % / 85 %    85 % / 70 %
+==================== ================ ================ ===============================
+
+Verdict of both runs: FAIL, on two checks.
+
+- gatesim: every run failed from the all-ones start on ``a_free_rows`` in the memory port's line
+  buffer, an assertion that held the free-row count within 64 from the first cycle, before reset had
+  acted. The assertion is now written as a step from a counted state. Not yet rerun.
+- record: runs/signoff.csv did not exist yet. It is written by ``signoff run --record``, which needs
+  a passing run first.
+
+Decisions on the way, from the flow's own runs:
+
+- Hold margin. A 20 ps margin took 1,839 hold buffers after the tree and 2,095 more at global route,
+  mostly on band inputs, whose budget is a minimum delay of 0 at the registers' mean arrival. A 10 ps
+  margin (the 4 to 6 ps that flat timing loses inside a block, and some room) took 1,106 + 380, with
+  hold +9.7 ps at global route.
+- Pins beside the strap vias. Detailed routing of the slice ended at 13 markers, each where a pin
+  stood on an M5 strap pair (Corner Spacing M4, Cut Spacing V4, EolKeepOut M5). Pins now keep 0.25 um
+  clear of each strap pair. 0 markers since.
+- Scan enable in the memory port. After the tree, WNS was -112.9 ps and TNS -26,050 ps, nearly all on
+  SE pins and the clock gates' SE and ENA, with scan_en entering at the west end of a 204 um block.
+  Its pin moved beside clk at the middle of the north edge: TNS at global route -19,232 to -123 ps.
+- South-edge congestion in the memory port. 752 overflows at global route, where the L2 pins stood in
+  packets at each macro and M2 to M4 are closed over the macros. The L2 pins of macro m now spread
+  over the m-th eighth of the edge, with layer adjustments of 0.2 on M2 and 0.15 on M4 and M6: 40 to
+  53 overflows, and detailed routing was clean.
+- Macro clock pins. One BUFx6f drove both macros of the slice (112 ps slew, skew 47.7 ps). One
+  BUFx16f per macro clock pin brought skew to 24 ps.
+- Port buffers. sign-off's electrical check failed on 120 ports with no buffer. Ports are now buffered
+  after the chains are stitched.
+- Clock gates ahead of their registers in the memory port: -20.0 ps after the ECO on ``st_valid`` to
+  a row clock gate's ENA. Cloning the clock gates (410 copies) brought the gates 46 ps ahead and the
+  slack to +1.8 ps after the ECO stage.
