@@ -4,6 +4,7 @@ PARTITIONS := lane_slice memory_port
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help synth synth-all signoff-design signoff-bench early early-all equivalence ci clean-synth
@@ -14,6 +15,8 @@ help:
 	@echo "make signoff-bench LEVEL=...   lock, design and bench"
 	@echo "make early LEVEL=...           constraints and taps before routing"
 	@echo "make equivalence               placed lane_slice against its RTL"
+	@echo "make checks                    the project's own checks (scan shift, flat timing, budgets, targets)"
+	@echo "make checks-cases              each own check on its bad input, which must fail"
 	@echo "make ci                        every check that CI runs"
 
 # SOURCES

@@ -1,0 +1,84 @@
+# PROJECT CHECKS
+# make scan-shift | flat-timing | slice-budgets | targets | checks | checks-cases
+# Results go to build/checks/. Each script prints a PASS or FAIL line per item and fails on any FAIL.
+
+CHECKS_BUILD := build/checks
+STA_RUN ?= sta -no_init -exit
+CHECK_LEVELS := lane_slice memory_port segment_lsu
+
+# SCAN SHIFT
+# Stitched netlists now, the final ones once they exist. The top's chains run through the partitions'
+# netlists.
+SCAN_NETLIST_lane_slice ?= build/lane_slice/scan_stitch.v
+SCAN_NETLIST_memory_port ?= build/memory_port/scan_stitch.v
+SCAN_NETLIST_segment_lsu ?= build/segment_lsu/scan_stitch.v
+SCAN_PARTS_segment_lsu = $(SCAN_NETLIST_lane_slice) $(SCAN_NETLIST_memory_port)
+
+.PHONY: scan-shift $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+
+$(foreach level,$(CHECK_LEVELS),scan-shift-$(level)):
+	python3 scripts/scan_shift.py $(patsubst scan-shift-%,%,$@) \
+	  $(SCAN_NETLIST_$(patsubst scan-shift-%,%,$@)) $(SCAN_PARTS_$(patsubst scan-shift-%,%,$@))
+
+# FLAT TIMING
+# Each level's final netlist and parasitics; one mode and corner a session.
+$(foreach level,$(CHECK_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
+$(foreach level,$(CHECK_LEVELS),$(eval FLAT_SPEF_$(level) ?= build/$(level)/final/$(level).spef))
+flat_inputs = $(foreach level,$(CHECK_LEVELS),NETLIST_$(level)=$(FLAT_NETLIST_$(level)) SPEF_$(level)=$(FLAT_SPEF_$(level)))
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing slice-budgets targets $(foreach session,$(FLAT_SESSIONS),flat-timing-$(session))
+flat-timing: $(foreach session,$(FLAT_SESSIONS),flat-timing-$(session))
+
+# $(call flat_session,SCRIPT,MODE,CORNER,LOG): the log keeps the timer's messages, the console the results.
+define flat_session
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@echo "$(1) $(2) $(3): log in $(4)"
+	@$(flat_inputs) MODE=$(2) CORNER=$(3) $(STA_RUN) scripts/$(1).tcl > $(4) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(4); exit $$status
+endef
+
+$(foreach session,$(FLAT_SESSIONS),flat-timing-$(session)):
+	$(call flat_session,flat_timing,$(word 1,$(subst -, ,$(@:flat-timing-%=%))),$(word 2,$(subst -, ,$(@:flat-timing-%=%))),$(CHECKS_BUILD)/flat/$(@:flat-timing-%=%).log)
+
+slice-budgets:
+	$(call flat_session,slice_budgets,func,slow,$(CHECKS_BUILD)/flat/slice_budgets.log)
+
+# Clock figures come from the functional flat sessions at both corners.
+targets:
+	python3 scripts/targets.py
+
+# ALL CHECKS
+# Every check runs, whatever the others gave; the flat sessions go four at a time, one thread each.
+.PHONY: checks
+checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k scan-shift || failed=1; \
+	$(MAKE) --no-print-directory -k -j4 flat-timing || failed=1; \
+	$(MAKE) --no-print-directory slice-budgets || failed=1; \
+	$(MAKE) --no-print-directory targets || failed=1; \
+	test $$failed -eq 0
+
+# BAD INPUTS
+# Each check must fail on its case in tests/cases, with the failure that the case was made for.
+.PHONY: checks-cases
+expect_fail = { $(1) > $(CHECKS_BUILD)/cases/$(2).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/cases/$(2).log; \
+  if [ $$status -ne 0 ] && grep -q '$(3)' $(CHECKS_BUILD)/cases/$(2).log; then echo "case $(2): failed as intended"; \
+  else echo "case $(2): did not fail as intended"; failed=1; fi; }
+
+checks-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@failed=0; \
+	$(call expect_fail,python3 scripts/scan_shift.py scan_case tests/cases/scan_shift/scan_case.v \
+	  --chains tests/cases/scan_shift/scan_case.rpt --work $(CHECKS_BUILD)/cases/scan_shift,scan_shift,FAIL scan_shift scan_case chain scan_in\[1\]); \
+	$(call expect_fail,$(flat_inputs) SPEF_memory_port=tests/cases/flat_timing/absent.spef MODE=func CORNER=slow OUT_DIR=$(CHECKS_BUILD)/cases/flat_timing_input \
+	  $(STA_RUN) scripts/flat_timing.tcl,flat_timing_input,FAIL flat_timing func slow inputs); \
+	$(call expect_fail,$(flat_inputs) SDC=tests/cases/flat_timing/tight_setup.sdc MODE=shift CORNER=slow OUT_DIR=$(CHECKS_BUILD)/cases/flat_timing_setup \
+	  $(STA_RUN) scripts/flat_timing.tcl,flat_timing_setup,FAIL flat_timing shift slow setup); \
+	$(call expect_fail,$(flat_inputs) BUDGET_SDC=tests/cases/slice_budgets/tight_budgets.sdc MODE=func CORNER=slow OUT_DIR=$(CHECKS_BUILD)/cases/slice_budgets \
+	  $(STA_RUN) scripts/slice_budgets.tcl,slice_budgets,FAIL slice_budgets func slow u_slice0 inputs); \
+	$(call expect_fail,python3 scripts/targets.py --flat tests/cases/targets/flat \
+	  $(foreach level,$(CHECK_LEVELS),--def $(level)=tests/cases/targets/$(level).def) \
+	  $(foreach level,lane_slice memory_port,--synth $(level)=tests/cases/targets/$(level)_synth.v),targets,FAIL targets outline); \
+	test $$failed -eq 0
