@@ -134,5 +134,7 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
        on or puts its own data on it, so 128 data wires cross the centre cut each way and 64 the
        outer cuts. A zip pair waits one cycle after an unzip pair, which would need the trunks in
        the same cycle.
-     - Wire count per cut on the synthesized top (128/128 at the centre, 64/64 outside), and the
-       global-route congestion map of the top (not yet rerun)
+     - Wire count per cut on the synthesized top (128/128 at the centre, 64/64 outside). Global
+       route of the top: 42,536 overflows against 116,129 before, still not routable; wider channels
+       between the slices did not help (79,832). Open: the band needs fewer wires or the top a
+       horizontal layer over the partitions

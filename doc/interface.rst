@@ -124,9 +124,9 @@ for exactly the bytes of the access.
 Conflicts and their outcome
 ---------------------------
 
-========================================== ==================================================
-case                                       outcome
-========================================== ==================================================
+=========================================== ==================================================
+case                                        outcome
+=========================================== ==================================================
 a load after an older store, lines overlap  the load's read requests for every line are made
                                             after all the store's write requests, so the load
                                             returns the stored bytes
@@ -142,7 +142,7 @@ staging rows (inside the unit)              a row is never read and written in o
                                             order of operations on a row follows its data
 AXI write and read in the same cycle        both are served; a read of a register written in
                                             the same cycle returns the old value
-========================================== ==================================================
+=========================================== ==================================================
 
 Register map
 ------------

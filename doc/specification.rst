@@ -308,13 +308,13 @@ mux, and the valid/ready ports use a registered ready with a skid buffer.
 Clocks
 ------
 
-======== ========= ====================== ==================================================
-clock    port      frequency              use
-======== ========= ====================== ==================================================
-clk      clk       937.5 MHz (1.06667 ns) core clock, every partition and the top
-axi_aclk axi_aclk  468.75 MHz (2.13334 ns) the core's divide-by-two of clk, phase aligned;
+======== ========= ======================= =================================================
+clock    port      frequency               use
+======== ========= ======================= =================================================
+clk      clk       937.5 MHz (1.06667 ns)  core clock, every partition and the top
+axi_aclk axi_aclk  468.75 MHz (2.13334 ns) the core's divide-by-two of clk, phase aligned,
                                            drives u_config only
-======== ========= ====================== ==================================================
+======== ========= ======================= =================================================
 
 The two clocks are related, so paths between them are ordinary timed paths with no synchronizer. The
 stall counters count on clk, where the events are, so a one-cycle stall is never missed, and

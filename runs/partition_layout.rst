@@ -55,3 +55,25 @@ Decisions on the way, from the flow's own runs:
 - Clock gates ahead of their registers in the memory port: -20.0 ps after the ECO on ``st_valid`` to
   a row clock gate's ENA. Cloning the clock gates (410 copies) brought the gates 46 ps ahead and the
   slack to +1.8 ps after the ECO stage.
+
+Second whole run of the lane slice
+----------------------------------
+
+After both assertions were corrected, the partitions were rebuilt by ``make place LEVEL=segment_lsu``
+and ``make final`` at commit d499d32, and the lane slice had a second
+whole run with ``--record`` (ended 18:55). The layout figures equal the first run's (the flow repeats
+exactly): setup +31.7 ps at SS, hold +7.5 ps at FF, 195 ps latency, 17 ps skew, 0.78 % IR drop,
+21.0 mW, no router or DRC marker.
+
+Every check passed except two, and both failed only because their pending rows had become stale::
+
+    FAIL  gatesim      24 of 25 items passed, 596 s
+            fail pending/*: nothing fails under the pending row lane_slice:gatesim: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row lane_slice:record: remove the row
+            note: 15 figures were written to runs/signoff.csv, not compared
+
+Both rows are removed, and runs/signoff.csv holds the slice's figures. Mutants passed with six
+survivors, each a reset stuck-at or a reset-forced clock-gate enable in the slice (``read_wb_q`` and
+``read_valid_q`` reset in lane_slice.sv, the write gate's enable, a write-back entry's gate enable)
+and one constant bit of the store-data queue's ready threshold. They need sharper reset tests.

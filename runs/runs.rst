@@ -106,5 +106,38 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - not run
      - 222.7 x 147.4
      - top_congestion (band cells)
+   * - 12-20 18:55
+     - lane_slice
+     - d499d32
+     - GDS, whole sign-off with record
+     - +31.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 51.6 x 75.6
+     - partition_layout (second run: only two stale pending rows failed)
+   * - 12-20 18:33
+     - segment_lsu
+     - d499d32
+     - detailed placement
+     - +52.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 222.7 x 147.4
+     - placement of the top on the band cells; global route not rerun
+   * - 12-20 19:00
+     - segment_lsu
+     - band cells, trial flow copy
+     - global route (stopped)
+     - +8.4 after tree
+     - n/a
+     - -12.2 after tree
+     - 79,832
+     - not run
+     - 253.8 x 147.4
+     - top_congestion (channels trial, not kept)
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

@@ -45,8 +45,32 @@ crowded die         63 %             14 %
 WNS after tree      -17.9 ps         +13.9 ps
 =================== ================ ================
 
-What remains is area as much as tracks: the top's rows in the band and the column are 96 % full after
-the tree and hold repair. The next step is to give the top the channels between the slices, which
-the specification allows up to 12 um (they are 1.5 um now), re-derive the outline at 1.5:1 with them,
-and place each destination's write-bus mux and zip registers in the channel beside its slice. The
-top's routing, GDS, views, ECO and sign-off stay open until then.
+Third trial, channels between the slices (18:40 to 19:00, trial copy of the flow on the band-cell
+RTL, partition views of commit d499d32 read only). The three channels were widened from 1.5 um to
+11.88 um, the band cells of slice p were held in the band under it and in the half channels beside
+it, and the top was taken to global routing. With the partitions' present shapes the die becomes
+253.8 x 147.4 um (1.72:1), so this was a trial of routability only.
+
+=================================== ========== ================ ============ ========
+floorplan                           WNS placed WNS / hold, tree overflow, GR  crowded
+=================================== ========== ================ ============ ========
+1.5 um channels (current flow)      +52.3      +13.9 / +1.0     42,536       14 %
+channels, memory port as built      -151.3     -73.5 / -0.9     128,326      45 %
+channels, regions over whole        -76.1      tree failed: 287 ps skew      n/a
+half channels
+channels, port pins under each      -160.2     -182.6 / +1.8    170,698      57 %
+slice (stand-in view)
+same, upper half of each channel    +44.7      +8.4 / -12.2     79,832       26 %
+left without rows
+=================================== ========== ================ ============ ========
+
+The channels add rows but no horizontal tracks: over a partition the top has only M7, which is
+vertical, so every wire between slice columns still runs in the band. Free channel rows also pulled
+control logic and long-wire buffers away from the column. Placed nets crossing the band's centre cut
+rose from 408 (current flow) to 589 and 924. The control column stayed above 90 % full in every run.
+
+The flow keeps the 1.5 um channels. A fix needs either fewer wires across the band (the 408 at the
+centre include the trunks, the sequencer's command copies to the far slices, the store path and
+repair buffers) or horizontal routing for the top over the partitions. Either changes the Floorplan
+section of the specification and needs the same review as the plan. The top's routing, GDS, views,
+ECO and sign-off stay open until then.
