@@ -77,3 +77,35 @@ Both rows are removed, and runs/signoff.csv holds the slice's figures. Mutants p
 survivors, each a reset stuck-at or a reset-forced clock-gate enable in the slice (``read_wb_q`` and
 ``read_valid_q`` reset in lane_slice.sv, the write gate's enable, a write-back entry's gate enable)
 and one constant bit of the store-data queue's ready threshold. They need sharper reset tests.
+
+Second whole run of the memory port
+-----------------------------------
+
+On the same rebuild (commit d499d32), with the stale pending rows removed, the memory port's second
+whole run with ``--record`` ended at 19:19::
+
+    PASS  gatesim      24 of 24 items passed, 461 s
+    PASS  mutants      2 of 2 items passed, 569 s
+    PASS  ir           2 of 2 items passed, 787 s
+    PASS  clocks       10 of 10 items passed, 1423 s
+    SIGNOFF PASS memory_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +6.6 ps at SS, hold +9.8 ps at FF, 196 ps latency, 22 ps skew, 0.79 % IR drop at 79.6 mW, no
+router or DRC marker, 100 % of lines and 99.3 % of branches covered, 96.7 % and 85 % of mutants
+caught. Four mutants survived: bit 4 of the store aligner's rows-left counter stuck at 0 (only a
+sixteen-row store sets it) and three reset-forced clock-gate enables in the fill aligner and its
+rotator. The first wants an unaligned eight-field store at full length in the random mix. The
+others change registers only while reset is held, which lasts at least four cycles, so no legal
+input shows them.
+
+The memory port is signed off on this layout. Its figures are in runs/signoff.csv.
+
+Third whole run of the lane slice
+---------------------------------
+
+With the stale rows gone, the lane slice's third whole run on the same layout ended at 19:28::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lane_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The lane slice is signed off on this layout, with the figures of the second run.

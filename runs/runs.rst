@@ -139,5 +139,27 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - not run
      - 253.8 x 147.4
      - top_congestion (channels trial, not kept)
+   * - 12-20 19:19
+     - memory_port
+     - d499d32
+     - GDS, whole sign-off with record: SIGNOFF PASS
+     - +6.6
+     - 0
+     - +9.8
+     - 28 at global route
+     - 0
+     - 211.0 x 59.9
+     - partition_layout (second run)
+   * - 12-20 19:28
+     - lane_slice
+     - d499d32
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 51.6 x 75.6
+     - partition_layout (third run)
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

@@ -14,3 +14,18 @@ lane_slice,setup_slack_ns,0.031659
 lane_slice,synth_cells,7701
 lane_slice,timed_endpoints,22440
 lane_slice,wire_length_um,72304.4
+memory_port,bench_cycles,2129
+memory_port,bench_seg2_load_interval_cycles,8
+memory_port,bench_seg8_load_interval_cycles,64
+memory_port,cell_area_um2,5196.44
+memory_port,core_area_um2,12649.3
+memory_port,die_area_um2,12649.3
+memory_port,excepted_endpoints,0
+memory_port,exceptions,1
+memory_port,hold_slack_ns,0.00979
+memory_port,period_ns,1.06667
+memory_port,power_mw,79.6241
+memory_port,setup_slack_ns,0.006632
+memory_port,synth_cells,23839
+memory_port,timed_endpoints,43709
+memory_port,wire_length_um,308512
