@@ -34,7 +34,8 @@ reference = gatesyn ref --top $(1) $(foreach lib,$(SYNTH_LIBRARIES) $(MACRO_LIBR
 # PLACE AND ROUTE
 # The flow's stages run as $(PNR_RUN) SCRIPT, on at most 8 threads.
 THREADS ?= 8
-PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# Steps that need the router's own commands are procedures in PNR_HOOKS.
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # SIMULATION
 # The four-state simulator's command line is the hook tools/four_state_sim (FILES.f, top and plusargs).
