@@ -30,7 +30,7 @@ synth: build/$(LEVEL)/synth/synth.v
 synth-all: $(foreach level,$(LEVELS),build/$(level)/synth/synth.v)
 
 .SECONDEXPANSION:
-build/%/synth/synth.v: constraints/%.func.sdc designs/%.json tools/synth.tcl tools/tools.mk $$(call design_files,$$*)
+build/%/synth/synth.v: $$(call stamp,constraints/$$*.func.sdc designs/$$*.json tools/synth.tcl tools/tools.mk $$(call design_files,$$*))
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(call synthesize,$*,$(@D),constraints/$*.func.sdc,$(BLACK_BOXES_$*),$(call design_files,$*))

@@ -15,10 +15,22 @@ PARTITIONS := lane_slice memory_port
 VIEW_CORNERS := slow typical fast
 STAGES := floorplan scan_swap grid place_global scan_stitch placed cts cts_repair global_route route eco final
 
+# CONTENT STAMPS
+# A stage is redone when a source's content changes, not its date. Each
+# source stands behind a checksum that is rewritten only when it differs, and
+# a new checksum takes the source's own date.
+STAMPS := $(BUILD)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+.PHONY: FORCE
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D); sha256sum $< > $@.new; \
+	if [ ! -f $@ ]; then mv $@.new $@; touch -r $< $@; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .SECONDEXPANSION:
 
 FLOW_COMMON := flow/common.tcl flow/outline.tcl
-level_files = flow/$(1).tcl flow/floorplan/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc $(BUILD)/$(1)/synth/synth.v
+level_files = $(call stamp,flow/$(1).tcl flow/floorplan/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc) $(BUILD)/$(1)/synth/synth.v
 
 # One stage: $(1) level, $(2) script, $(3) file written, $(4) log name if
 # not the script's, $(5) further environment.
@@ -58,54 +70,54 @@ CHECK_DEF ?= $(BUILD)/$(LEVEL)/placed.def
 check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(LEVEL) --build $(BUILD) --placed $(CHECK_DEF)
 
-$(BUILD)/%/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $$(call level_files,$$*)
+$(BUILD)/%/floorplan.odb: $(call stamp,flow/floorplan.tcl $(FLOW_COMMON)) $$(call level_files,$$*)
 	$(call run_stage,$*,floorplan,floorplan.odb)
 
-$(BUILD)/%/scan_swap.odb: flow/scan_swap.tcl $(BUILD)/%/floorplan.odb
+$(BUILD)/%/scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(BUILD)/%/floorplan.odb
 	$(call run_stage,$*,scan_swap,scan_swap.odb)
 
-$(BUILD)/%/grid.odb: flow/grid.tcl $(BUILD)/%/scan_swap.odb
+$(BUILD)/%/grid.odb: $(call stamp,flow/grid.tcl) $(BUILD)/%/scan_swap.odb
 	$(call run_stage,$*,grid,grid.odb)
 
-$(BUILD)/%/place_global.odb: flow/place_global.tcl $(BUILD)/%/grid.odb
+$(BUILD)/%/place_global.odb: $(call stamp,flow/place_global.tcl) $(BUILD)/%/grid.odb
 	$(call run_stage,$*,place_global,place_global.odb)
 
-$(BUILD)/%/scan_stitch.odb: flow/scan_stitch.tcl $(BUILD)/%/place_global.odb
+$(BUILD)/%/scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl) $(BUILD)/%/place_global.odb
 	$(call run_stage,$*,scan_stitch,scan_stitch.odb)
 
-$(BUILD)/%/placed.odb: flow/place_detail.tcl $(BUILD)/%/scan_stitch.odb
+$(BUILD)/%/placed.odb: $(call stamp,flow/place_detail.tcl) $(BUILD)/%/scan_stitch.odb
 	$(call run_stage,$*,place_detail,placed.odb)
 
-$(BUILD)/%/cts.odb: flow/cts.tcl $(BUILD)/%/placed.odb
+$(BUILD)/%/cts.odb: $(call stamp,flow/cts.tcl) $(BUILD)/%/placed.odb
 	$(call run_stage,$*,cts,cts.odb)
 
-$(BUILD)/%/cts_repair.odb: flow/cts_repair.tcl $(BUILD)/%/cts.odb
+$(BUILD)/%/cts_repair.odb: $(call stamp,flow/cts_repair.tcl) $(BUILD)/%/cts.odb
 	$(call run_stage,$*,cts_repair,cts_repair.odb)
 
-$(BUILD)/%/global_route.odb: flow/global_route.tcl $(BUILD)/%/cts_repair.odb
+$(BUILD)/%/global_route.odb: $(call stamp,flow/global_route.tcl) $(BUILD)/%/cts_repair.odb
 	$(call run_stage,$*,global_route,global_route.odb)
 
-$(BUILD)/%/route.odb: flow/route.tcl $(BUILD)/%/global_route.odb
+$(BUILD)/%/route.odb: $(call stamp,flow/route.tcl) $(BUILD)/%/global_route.odb
 	$(call run_stage,$*,route,route.odb)
 
 # ECO_PARASITICS names a sign-off run's parasitics folder of the same layout.
 ECO_PARASITICS ?=
-$(BUILD)/%/eco.odb: flow/eco.tcl $(BUILD)/%/route.odb
+$(BUILD)/%/eco.odb: $(call stamp,flow/eco.tcl) $(BUILD)/%/route.odb
 	$(call run_stage,$*,eco,eco.odb,,ECO_PARASITICS=$(ECO_PARASITICS))
 
-$(BUILD)/%/final.odb: flow/final.tcl $(BUILD)/%/eco.odb
+$(BUILD)/%/final.odb: $(call stamp,flow/final.tcl) $(BUILD)/%/eco.odb
 	$(call run_stage,$*,final,final.odb)
 
 $(BUILD)/%/place_global.def: $(BUILD)/%/place_global.odb ;
 $(BUILD)/%/scan_stitch.def $(BUILD)/%/scan_stitch.v: $(BUILD)/%/scan_stitch.odb ;
 $(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
 
-$(BUILD)/%/placed.png: flow/picture.tcl $(BUILD)/%/placed.odb
+$(BUILD)/%/placed.png: $(call stamp,flow/picture.tcl) $(BUILD)/%/placed.odb
 	LEVEL=$* RESULTS=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
 	$(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	|| { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
-$(BUILD)/%/final.png: flow/picture.tcl $(BUILD)/%/final.odb
+$(BUILD)/%/final.png: $(call stamp,flow/picture.tcl) $(BUILD)/%/final.odb
 	LEVEL=$* RESULTS=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) STAGE=final \
 	$(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1 \
 	|| { tail -n 20 $(BUILD)/$*/logs/picture_final.log; exit 1; }
@@ -167,11 +179,11 @@ $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/%): THREADS = 4
 # one corner a session.
 VIEW_SOURCE ?= final
 define partition_views
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: flow/views.tcl $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(call stamp,flow/views.tcl) $(BUILD)/$(1)/$(VIEW_SOURCE).odb
 	$$(call run_stage,$(1),views,views/$(1)_slow.lib,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE))
-$(BUILD)/$(1)/views/$(1)_typical.lib: flow/views.tcl $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+$(BUILD)/$(1)/views/$(1)_typical.lib: $(call stamp,flow/views.tcl) $(BUILD)/$(1)/$(VIEW_SOURCE).odb
 	$$(call run_stage,$(1),views,views/$(1)_typical.lib,views_typical,VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE))
-$(BUILD)/$(1)/views/$(1)_fast.lib: flow/views.tcl $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+$(BUILD)/$(1)/views/$(1)_fast.lib: $(call stamp,flow/views.tcl) $(BUILD)/$(1)/$(VIEW_SOURCE).odb
 	$$(call run_stage,$(1),views,views/$(1)_fast.lib,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE))
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
