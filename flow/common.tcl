@@ -13,6 +13,9 @@ if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
 
 set_thread_count $::env(THREADS)
 
+# Procedures for the steps that need the tool's own commands.
+source $::env(PNR_HOOKS)
+
 # Cell and macro views of one corner, or of several (slow, typical, fast)
 # in one session. Macro views come last, so the standard cells set the
 # units. A partition's view is named after its corner; the fakeregfile has
@@ -111,6 +114,7 @@ proc load_checkpoint {stage {corners slow}} {
     set ::clock_tree_built 1
   }
   read_constraints
+  apply_tool_settings
 }
 
 proc save_checkpoint {stage} {

@@ -107,7 +107,7 @@ if {[info exists trunk_buffer]} {
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
-  set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
+  keep_nets_on_layers $trunk_layers [get_nets $trunk_nets]
 }
 
 # TREE

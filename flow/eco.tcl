@@ -39,8 +39,7 @@ proc report_routed {tag} {
 }
 
 report_routed eco_before
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rules] -route_args [list -verbose 0]
+repair_routed $eco_setup_margin $eco_hold_margin $rules
 report_routed eco
 report_clock_arrivals eco
 save_checkpoint eco

@@ -22,6 +22,7 @@ write_verilog [file join $final $level.v]
 # REPORTS
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+write_spef [file join $final $level.spef]
 set file [file join $results final.timing.rpt]
 report_worst_slack -max -digits 1 > $file
 report_tns -max -digits 1 >> $file

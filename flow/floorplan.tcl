@@ -5,6 +5,7 @@ read_timing_views
 read_verilog $::env(NETLIST)
 link_design $level
 read_constraints
+apply_tool_settings
 
 # DIE, ROWS AND TRACKS
 set die [list 0 0 {*}$die_size]

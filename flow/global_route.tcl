@@ -42,7 +42,7 @@ report_design_area
 # close. Otherwise the stage fails, and leaves its database under another
 # name for a look at the crowded places.
 set crowded [file join $results global_route.crowded.rpt]
-if {![check_routability -allow_congestion -report_file $crowded]} {
+if {![global_route_closes $crowded]} {
   write_db [file join $results global_route.crowded.odb]
   error "$level: the global route will not close in detailed routing; see $crowded"
 }
