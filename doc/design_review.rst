@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who had only the
 requirements and the plan. Each row is a fault that they showed with a failing case, the fix that the
-plan now carries, and the test or run that covers it. A second reading of the plan added rows 12 to 15, and row 16 came from the first global route of
-the top.
+plan now carries, and the test or run that covers it. A second reading of the plan added rows 12 to 15, and rows 16 and 17 came from the first global routes
+of the top.
 Test names are the testbench runs (``+test=NAME``) unless a run or a script is named.
 
 .. list-table::
@@ -136,5 +136,18 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
        the same cycle.
      - Wire count per cut on the synthesized top (128/128 at the centre, 64/64 outside). Global
        route of the top: 42,536 overflows against 116,129 before, still not routable; wider channels
-       between the slices did not help (79,832). Open: the band needs fewer wires or the top a
-       horizontal layer over the partitions
+       between the slices did not help (79,832). The rest of the fix is row 17
+   * - 17
+     - The top's cells do not fit the band and the control column: placed, they filled 83 % of those
+       rows (3,238 um2 in 3,888 um2). The band cells' own wiring, the trunks and their repeaters then
+       need more horizontal tracks than the 12 um band has, and over a partition the top had no
+       horizontal layer. Global routing stopped with 42,536 overflows.
+     - high
+     - The channels between the slices are 11.88 um wide, with rows for the top's cells, and the
+       slices are reshaped (46.0 x 84.8 um) so that the outline stays 1.5:1. The lane slices route
+       signals on M1 to M5 and keep M6 for their straps, so the top's east-west nets run on M6 over
+       the slice row. M6 stays closed within 1.08 um of a slice's pin edges, and no partition's
+       obstructions reach past its edge, so that the top enters every partition pin from the band.
+       The grant registers are placed by timing, near the sequencer.
+     - Global route of the top (884 overflows, within what detailed routing closes) and detailed
+       route with no violation; whole sign-off run of the top (run record *The top routes*)

@@ -405,8 +405,12 @@ Floorplan
   row and the memory port, are at most 12 um. We plan the band at the full 12 um. Its M4 and M6 carry
   about 437 tracks, of which the exchange takes 256 at the centre, and grants, scan, reset and status
   for the far slices about 50.
-- Over a partition the top has only M7, which is vertical, so every east-west top net runs in the band
-  or the control column.
+- The channels between the slices are 11.88 um wide and have rows for the top's own cells. The band
+  and the control column alone came out 96 % full at placement. The slices are shaped so that the
+  outline stays 1.5:1 with these channels.
+- The lane slices route their signals on M1 to M5 and use M6 only for their supply straps, so the top
+  runs east-west nets on M6 between those straps over the slice row. Over the memory port the top has
+  only M7, which is vertical.
 - The memory port spans the same width as the slice row, and its output pins for slice l lie below
   slice l, so the fill and store buses run straight up. Its eight macros stand in bit order west to
   east, two under each slice column, with their pins facing the rotator and the output registers.
@@ -414,7 +418,8 @@ Floorplan
   mirrored). Fill, exchange and grant pins are on the south edge, and register-file pins on the north
   edge.
 
-Layers. Partitions use M1 to M6, the top M1 to M7, and the top's power grid M8 and M9. SLVT cells are at
+Layers. Partitions use M1 to M6 (the lane slices M6 for their straps alone), the top M1 to M7, and the
+top's power grid M8 and M9. SLVT cells are at
 most 28 % of all cells.
 
 Power

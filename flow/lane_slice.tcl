@@ -10,8 +10,12 @@ set macro_halo 1.0
 set row_halo_x $macro_halo
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set signal_layers M2-M6
-set clock_layers M4-M6
+# Signals stay on M2 to M5. M6 carries only the straps, so that the top can
+# run its east-west nets over the slice row between them.
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_routing_layers {M6}          ;# left open to the top in the abstract
+set top_routing_edge 1.08            ;# but closed this far from the south and north edges
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -51,7 +55,7 @@ set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-set routing_adjustment {M2 0.3 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+set routing_adjustment {M2 0.3 M3 0.3 M4 0.25 M5 0.25}
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO

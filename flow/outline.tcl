@@ -10,7 +10,10 @@ set port_utilization 0.46
 # TOP OUTLINE
 set column_width 11.664
 set band_height 11.880
-set slice_gap 1.512
+# The channels between the slices take the full 12 um that the plan allows,
+# less a site pitch, so that the top's own cells have rows beside the band:
+# the band and the control column alone came out 96 % full at placement.
+set slice_gap 11.880
 set aspect_ratio 1.5
 
 # PARTITION OUTLINES

@@ -38,6 +38,11 @@ foreach name $on_partitions {
 if {[llength $port_buffers] > 0} {
   remove_buffers {*}$port_buffers
 }
+# Repairs leave these nets alone: a hold buffer on one would stand in the
+# band or the column, far from both of its pins.
+foreach name $on_partitions {
+  [[$block findBTerm $name] getNet] setDoNotTouch 1
+}
 puts "ports on partition pins left without a buffer: [llength $on_partitions]"
 
 # REPAIR AND LEGALIZE

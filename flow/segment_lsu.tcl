@@ -9,8 +9,9 @@ foreach partition $partition_masters {
 }
 set slice_orientations {R0 R0 MY MY}  ;# slices 2 and 3 face the band centre
 set macro_halo 0.54
-set row_halo_x [expr {$slice_gap / 2.0 + 0.054}]  ;# no rows between slices
+set row_halo_x $macro_halo          ;# the channels between slices have rows
 set band_region_height 5.4         ;# rows of the band that hold each slice's exchange registers
+set channel_row_height 90.0        ;# channel rows reach this far above the band
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
@@ -28,7 +29,7 @@ set upper_strap {1.6 1.0 2.0}          ;# M8 and M9
 set upper_strap_pitch 21.6
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.85             ;# keeps the cells near the band and the column
 
 # SCAN
 set scan_band_height 2.7
@@ -53,11 +54,12 @@ set latency_limit 595
 set skew_limit 100
 
 # TIMING REPAIR
+set crosstalk_buffering 0           ;# wires over the partitions drew thousands of buffers
 set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-set routing_adjustment {M2 0.3 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set routing_adjustment {M2 0.3 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO

@@ -24,21 +24,38 @@ for {set lane 0} {$lane < 4} {incr lane} {
     -location [list [expr {$column_width + [slice_column_x $lane]}] $slice_y] -exact
 }
 
+# CHANNELS
+# The channels between the slices take the top's cells only near the band.
+# Higher up, a cell would pull its nets over the slices, so the rest of
+# each channel is left to the wires.
+# The blockages are soft, so that the taps stay and later repairs may still
+# legalize a buffer at their edge.
+set channel_y [expr {$slice_y + $channel_row_height}]
+if {$channel_y < [lindex $die_size 1]} {
+  for {set lane 1} {$lane < 4} {incr lane} {
+    set x0 [expr {$column_width + [slice_column_x $lane] - $slice_gap}]
+    set x1 [expr {$column_width + [slice_column_x $lane]}]
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $channel_y] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu [lindex $die_size 1]]]
+    $blockage setSoft
+  }
+}
+
 # BAND COLUMNS
-# The exchange keeps each slice's hold and store registers, and the band's
-# copy of the grants for that slice, below the slice itself, so that only
-# the cross-slice part of a pass runs along the band. Each group is held to
-# the lower rows of the band under its slice column. The placer closes a
-# region to all other cells, so the upper rows stay free for the muxes,
-# buffers and clock cells around them.
+# The exchange keeps each slice's hold, zip and store registers below the
+# slice itself, so that only the cross-slice part of a pass runs along the
+# band. Each group is held to the lower rows of the band under its slice
+# column. The placer closes a region to all other cells, so the upper rows
+# stay free for the muxes, buffers and clock cells around them. The grant
+# registers stay free: their inputs close the one-cycle issue loop, so they
+# belong near the sequencer, and their outputs have the rest of the cycle
+# to reach the slices.
 set band_y0 [ord::microns_to_dbu $port_height]
 set band_y1 [ord::microns_to_dbu [expr {$port_height + $band_region_height}]]
-set grant_widths {slice_rd_eew_q 2 slice_rd_row_q 6 slice_rd_strb_q 16 slice_rd_unzip_q 1 slice_rd_valid_q 1
-  slice_rd_wb_q 1 slice_wr_queue_q 1 slice_wr_row_q 6 slice_wr_valid_q 1}
 set groups {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set x0 [expr {$column_width + [slice_column_x $lane] - $slice_gap / 2.0}]
-  set x1 [expr {$column_width + [slice_column_x $lane] + $slice_width + $slice_gap / 2.0}]
+  set x0 [expr {max($column_width, $column_width + [slice_column_x $lane] - $slice_gap / 2.0)}]
+  set x1 [expr {min([lindex $die_size 0], $column_width + [slice_column_x $lane] + $slice_width + $slice_gap / 2.0)}]
   set region [odb::dbRegion_create $block band_lane$lane]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [ord::microns_to_dbu $x0] $band_y0 [ord::microns_to_dbu $x1] $band_y1
@@ -48,18 +65,14 @@ set grouped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set lane ""
-  if {[regexp {^(slice_\w+_q)\\?\[(\d+)\\?\]} $name -> register bit] && [dict exists $grant_widths $register]} {
-    set lane [expr {$bit / [dict get $grant_widths $register]}]
-  } else {
-    regexp {^u_exchange\.g_(?:cell|hold|store)\\?\[(\d)\\?\]\.} $name -> lane
-  }
+  regexp {^u_exchange\.g_cell\\?\[(\d)\\?\]\.} $name -> lane
   if {$lane ne ""} {
     [dict get $groups $lane] addInst $inst
     incr grouped
   }
 }
 if {$grouped == 0} {
-  error "segment_lsu: no exchange or grant register matches a band column"
+  error "segment_lsu: no exchange register matches a band column"
 }
 puts "band registers held below their slice: $grouped"
 
