@@ -118,7 +118,8 @@ module exchange (
   // CHECKS
   // A trunk carries one pass at a time. Zip rows use it in the two cycles
   // after hold_zip_first, unzip rows in the two cycles after bus_unzip_first.
-  a_trunk_one_pass: assert property (@(posedge clk) disable iff (!rst_early_n || !rst_q_n)
+  // The check waits for a known reset, so that it holds from random starts.
+  a_trunk_one_pass: assert property (@(posedge clk) disable iff (rst_early_n !== 1'b1 || rst_q_n !== 1'b1)
     !((bus_unzip_first || bus_unzip_second) && (hold_zip_first || bus_zip_first)));
 
 endmodule
