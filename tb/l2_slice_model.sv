@@ -29,6 +29,7 @@ module l2_slice_model (
   import lsu_model::*;
 
   lsu_random random;
+  lsu_random noise;
   longint due [$];
   logic [511:0] lines [$];
   lsu_access owners [$];
@@ -36,6 +37,7 @@ module l2_slice_model (
   bit sending;
   bit sending_taken;  // taken at the rising edge, dropped at the falling edge
   logic [511:0] send_data;
+  logic [511:0] idle_data;
   logic ready_q;
   logic last_valid;
   logic last_ready;
@@ -46,9 +48,11 @@ module l2_slice_model (
 
   initial begin
     random = new(seed ^ 64'h4C32);
+    noise = new(seed ^ 64'h1D1E);
     sending = 1'b0;
     sending_taken = 1'b0;
     send_data = '0;
+    idle_data = '0;
     ready_q = 1'b0;
     last_valid = 1'b0;
     last_ready = 1'b0;
@@ -64,7 +68,8 @@ module l2_slice_model (
   end
 
   assign l2_rd_valid = (offer && !rst_n) ? 1'b1 : sending;
-  assign l2_rd_data = (offer && !rst_n) ? {16{32'hBAD0_11FE}} : send_data;
+  // Between lines the bus carries fresh noise each cycle, because l2_rd_data is defined only with l2_rd_valid.
+  assign l2_rd_data = (offer && !rst_n) ? {16{32'hBAD0_11FE}} : (sending ? send_data : idle_data);
   assign l2_req_ready = offer ? 1'b1 : ready_q;
 
   // SAMPLE AT THE RISING EDGE
@@ -153,6 +158,9 @@ module l2_slice_model (
       sending_owner = owners.pop_front();
       credits--;
       sending = 1'b1;
+    end
+    if (!sending) begin
+      idle_data = noise.next512();
     end
     lines_in_flight = due.size() + int'(sending);
   end

@@ -7,6 +7,7 @@ package lsu_model;
   localparam int MAX_ROWS = 16;
   localparam int MAX_LINES = 17;
   localparam int LINE_BUFFER_ROWS = 64;
+  localparam int QUEUE_DEPTH = 14;             // the unit's write-back and store-data queue depth
   localparam int MESSAGE_LIMIT = 20;
 
   // PSEUDO-RANDOM NUMBERS

@@ -117,6 +117,7 @@ module segment_lsu_tb;
   longint seen_done;
   longint seen_l2_req;
   longint seen_rf_wr;
+  longint store_beats_taken [LANES];
   longint odd_edge_stalls;
   longint one_cycle_stalls;
   bit last_stall_done;
@@ -389,6 +390,11 @@ module segment_lsu_tb;
       end
     end else begin
       core_reset_edges = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (rf_rd_valid[l] && rf_rd_ready[l] === 1'b1) begin
+          store_beats_taken[l]++;
+        end
+      end
       if (l2_outstanding > most_outstanding) begin
         most_outstanding = l2_outstanding;
       end
@@ -578,6 +584,9 @@ module segment_lsu_tb;
     seen_rf_wr = 0;
     odd_edge_stalls = 0;
     one_cycle_stalls = 0;
+    for (int l = 0; l < LANES; l++) begin
+      store_beats_taken[l] = 0;
+    end
   endtask
 
   // AXI ACCESS
@@ -844,6 +853,18 @@ module segment_lsu_tb;
       issue(full_uop(i % 3 == 2, 1 + i % 3, (i + 1) % 4, 48'h58_0000 + 48'(i) * 48'h400 + 48'(7 * i + 1), i));
     end
     drain("unaligned with gaps", 15000);
+    // Stores one byte past a line start fill the store-row buffer while the request port is held,
+    // so every row that a line still needs as its previous one must stay in the buffer.
+    l2_send_gap_percent = 0;
+    l2_latency_spread = 0;
+    l2_request_hold = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      issue(full_uop(1, 1 + i % 3, 0, 48'h5C_0000 + 48'(i) * 48'h800 + 48'd1, i));
+    end
+    clock(150);
+    l2_request_hold = 1'b0;
+    l2_request_stall_percent = 50;
+    drain("unaligned stores behind held requests", 10000);
   endtask
 
   // DIRECTED: CONTEXT REUSE
@@ -958,6 +979,8 @@ module segment_lsu_tb;
   // REGISTER-FILE LANE STALLED FOR A LONG TIME
   task automatic test_rf_stall();
     logic [31:0] status;
+    longint taken_before [LANES];
+    int taken;
     quiet_ports();
     write_hold[1] = 1'b1;
     for (int i = 0; i < 10; i++) begin
@@ -974,6 +997,25 @@ module segment_lsu_tb;
     write_hold[1] = 1'b0;
     drain("write lane 1 stalled", 10000);
     check_idle_status();
+    // Lane 3 sends nothing, so no store data can enter the staging store and each other lane
+    // must fill its store-data queue before it holds rf_rd_ready low.
+    read_hold[3] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      taken_before[l] = store_beats_taken[l];
+    end
+    issue(full_uop(1, 3, 0, 48'hA2_0000, 1));
+    issue(full_uop(1, 3, 3, 48'hA2_0400, 2));
+    clock(200);
+    for (int l = 0; l < LANES; l++) begin
+      taken = int'(store_beats_taken[l] - taken_before[l]);
+      $display("rf_stall: lane %0d took %0d store beats with lane 3 held", l, taken);
+      if (l != 3 && taken < QUEUE_DEPTH) begin
+        board.error($sformatf("lane %0d took %0d store beats with lane 3 held, its queue holds %0d", l, taken,
+                              QUEUE_DEPTH));
+      end
+    end
+    read_hold[3] = 1'b0;
+    drain("store-data queues full", 5000);
     // a store lane held while stores and loads of the same lines queue up
     read_hold[3] = 1'b1;
     for (int i = 0; i < 8; i++) begin
