@@ -77,6 +77,10 @@ proc read_constraints {} {
   if {[llength $::unmatched_patterns] > 0} {
     error "constraints name objects that do not exist: [join $::unmatched_patterns {, }]"
   }
+  # Margins that only the flow's repairs take, never the views.
+  if {[info exists ::flow_constraints] && ![info exists ::writing_views]} {
+    read_sdc $::flow_constraints
+  }
   source $platform/setRC.tcl
 }
 

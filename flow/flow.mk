@@ -30,7 +30,8 @@ $(STAMPS)/%.sha256: % FORCE
 .SECONDEXPANSION:
 
 FLOW_COMMON := flow/common.tcl flow/outline.tcl
-level_files = $(call stamp,flow/$(1).tcl flow/floorplan/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc) $(BUILD)/$(1)/synth/synth.v
+level_files = $(call stamp,flow/$(1).tcl flow/floorplan/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc $(wildcard $(CONSTRAINTS)/$(1).flow.sdc)) \
+  $(BUILD)/$(1)/synth/synth.v
 
 # One stage: $(1) level, $(2) script, $(3) file written, $(4) log name if
 # not the script's, $(5) further environment.
@@ -160,8 +161,9 @@ $(foreach level,$(PARTITIONS) segment_lsu,$(eval $(call level_gds,$(level))))
 signoff-slack:
 	signoff run signoff/$(LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(LEVEL).slack
 
+# RECORD=1 renews runs/signoff.csv from a passing run, after a change that moves its figures.
 signoff-full:
-	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL).full
+	signoff run signoff/$(LEVEL).toml $(if $(RECORD),--record) --out $(BUILD)/signoff/$(LEVEL).full
 
 .PHONY: $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level))
 $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level)):

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 # timing model is written without the SDC's driving cell on the inputs,
 # which would otherwise be counted into every arc and again by the top.
 set corner $::env(VIEW_CORNER)
+set writing_views 1
 set source_stage $::env(VIEW_SOURCE)
 read_db [file join $results $source_stage.odb]
 read_timing_views $corner
