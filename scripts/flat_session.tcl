@@ -95,6 +95,13 @@ read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which leaves the registers behind every gate untimed in shift mode.
+# There scan_en is left free instead, so the session times every path at the
+# shift period, the functional ones too, which asks more than shift needs.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 # The partitions' constraints derate their typical-only macros by 10 %,
 # which the top's leave out because the top holds none itself.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]

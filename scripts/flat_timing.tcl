@@ -36,15 +36,22 @@ foreach {check side} {setup max hold min} {
     result 0 "$check: no constrained path"
     continue
   }
-  # Path ends last only until the next search, so their figures are taken first.
-  set worst [lindex $ends 0]
-  set slack [get_property -object_type path_end $worst slack]
-  set start [get_full_name [get_property -object_type path_end $worst startpoint]]
-  set end [get_full_name [get_property -object_type path_end $worst endpoint]]
+  # Each path group gives its own worst end, so the least slack is taken
+  # over all of them. Path ends last only until the next search, so their
+  # figures are taken first.
+  set slack ""
+  foreach candidate $ends {
+    set candidate_slack [get_property -object_type path_end $candidate slack]
+    if {$slack eq "" || $candidate_slack < $slack} {
+      set slack $candidate_slack
+      set start [get_full_name [get_property -object_type path_end $candidate startpoint]]
+      set end [get_full_name [get_property -object_type path_end $candidate endpoint]]
+    }
+  }
   set failing [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set report [file join $out $check.rpt]
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
-  result [expr {$slack >= 0}] [format "%s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints, worst path %s -> %s (%s)" \
+  result [expr {$slack >= 0 && $failing == 0}] [format "%s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints, worst path %s -> %s (%s)" \
     $check $slack [total_negative_slack -$side] $failing $start $end [file tail $report]]
 }
 
