@@ -7,11 +7,11 @@ STA_RUN ?= sta -no_init -exit
 CHECK_LEVELS := lane_slice memory_port segment_lsu
 
 # SCAN SHIFT
-# Stitched netlists now, the final ones once they exist. The top's chains run through the partitions'
-# netlists.
-SCAN_NETLIST_lane_slice ?= build/lane_slice/scan_stitch.v
-SCAN_NETLIST_memory_port ?= build/memory_port/scan_stitch.v
-SCAN_NETLIST_segment_lsu ?= build/segment_lsu/scan_stitch.v
+# The final netlists, with the hold buffers that routing repairs put on the chains. The top's chains
+# run through the partitions' netlists.
+SCAN_NETLIST_lane_slice ?= build/lane_slice/final/lane_slice.v
+SCAN_NETLIST_memory_port ?= build/memory_port/final/memory_port.v
+SCAN_NETLIST_segment_lsu ?= build/segment_lsu/final/segment_lsu.v
 SCAN_PARTS_segment_lsu = $(SCAN_NETLIST_lane_slice) $(SCAN_NETLIST_memory_port)
 
 .PHONY: scan-shift $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
