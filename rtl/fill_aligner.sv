@@ -186,16 +186,33 @@ module fill_aligner
   assign fill_ready = fill_ready_q;
 
   // CHECKS
+  // The checks start once reset has been held for four edges. In a
+  // gate-level simulation of the top this unit starts from random register
+  // values, and its reset comes through the top's reset pipeline, which
+  // shifts out random levels first.
+  bit [2:0] reset_edges = 3'd0;
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (port_enable) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A line that completes a row at E0 raises fill_ready at E1.
-  a_line_to_fill_ready: assert property (@(posedge clk) disable iff (!port_enable)
+  a_line_to_fill_ready: assert property (@(posedge clk) disable iff (!port_enable || !checks_armed)
     (arrival_mix || arrival_single) && !owed_q |=> fill_ready);
 
   // Behind an owed row, the row of a line that arrives then raises fill_ready one edge later.
-  a_owed_line_to_fill_ready: assert property (@(posedge clk) disable iff (!port_enable)
+  a_owed_line_to_fill_ready: assert property (@(posedge clk) disable iff (!port_enable || !checks_armed)
     $past(arrival_single && owed_q && port_enable, 2) && $past(port_enable) |-> fill_ready && $past(fill_ready));
 
   // fill_ready comes with the row's line-buffer write, so the row is written at E3.
-  a_fill_ready_with_row: assert property (@(posedge clk) disable iff (!port_enable)
+  a_fill_ready_with_row: assert property (@(posedge clk) disable iff (!port_enable || !checks_armed)
     fill_ready |-> row_valid);
 
 endmodule

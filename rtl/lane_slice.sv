@@ -207,12 +207,29 @@ module lane_slice (
   end
 
   // CHECKS
+  // The checks start once reset has been held for four edges. In a
+  // gate-level simulation of the top this unit starts from random register
+  // values, and its reset comes through the top's reset pipeline, which
+  // shifts out random levels first.
+  bit [2:0] reset_edges = 3'd0;
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_q_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A read command captured at G+1 reads the staging macro at G+2.
-  a_read_command_to_macro: assert property (@(posedge clk) disable iff (!rst_q_n)
+  a_read_command_to_macro: assert property (@(posedge clk) disable iff (!rst_q_n || !checks_armed)
     rd_valid |=> rd_valid_q && rd_row_q == $past(rd_row));
 
   // A write command and its data captured at X+1 write the staging macro at X+2.
-  a_write_command_to_macro: assert property (@(posedge clk) disable iff (!rst_q_n)
+  a_write_command_to_macro: assert property (@(posedge clk) disable iff (!rst_q_n || !checks_armed)
     wr_valid |=> wr_valid_q && wr_row_q == $past(wr_row) && wr_data_q == $past(wr_queue ? queue_head : wr_data));
 
 endmodule

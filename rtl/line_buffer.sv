@@ -142,14 +142,31 @@ module line_buffer
   assign l2_rd_credit = credit_q;
 
   // CHECKS
+  // The checks start once reset has been held for four edges. In a
+  // gate-level simulation of the top this unit starts from random register
+  // values, and its reset comes through the top's reset pipeline, which
+  // shifts out random levels first.
+  bit [2:0] reset_edges = 3'd0;
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // fill_pop, registered at D, reads the next row at D+2 into fill_data at D+3.
-  a_fill_pop_to_data: assert property (@(posedge clk) disable iff (!reset_n)
+  a_fill_pop_to_data: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     $past(fill_pop && reset_n, 3) && $past(reset_n, 2) && $past(reset_n)
     |-> $past(read_enable_q, 2) && $past(read_address_q, 2) == $past(read_pointer_q, 3) && fill_data == $past(read_data));
 
   // The line-buffer rows are never over-counted. Written as a step from a counted state, so that a
   // random start before the first reset does not fire it.
-  a_free_rows: assert property (@(posedge clk) disable iff (!reset_n)
+  a_free_rows: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     $past(!reset_n) || $past(free_q <= 7'(LINE_BUFFER_ROWS)) |-> free_q <= 7'(LINE_BUFFER_ROWS));
 
 endmodule
