@@ -81,7 +81,7 @@ puts "macro clock pins detached: [llength $detached]"
 # are kept as they stand, so the tree builder starts below the last one.
 if {[info exists trunk_buffer]} {
   set start [inside_point [pin_centre [$block findBTerm clk]]]
-  set band_y [expr {$port_height + $band_height / 2.0}]
+  set band_y [expr {$port_y + $port_height + $band_height / 2.0}]
   set bend [list [expr {$column_width / 2.0}] $band_y]
   set centre [list [expr {$column_width + $row_width / 2.0}] $band_y]
   set points [list $start]

@@ -23,9 +23,9 @@ STAMPS := $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 .PHONY: FORCE
 $(STAMPS)/%.sha256: % FORCE
-	@mkdir -p $(@D); sha256sum $< > $@.new; \
-	if [ ! -f $@ ]; then mv $@.new $@; touch -r $< $@; \
-	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.$$$$; sha256sum $< > $$new; \
+	if [ ! -f $@ ]; then mv $$new $@; touch -r $< $@; \
+	elif cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .SECONDEXPANSION:
 

@@ -39,14 +39,24 @@ if {$grid_kind eq "block"} {
   lassign $upper_strap width spacing offset
   add_pdn_stripe -grid core -layer $horizontal -width $width -spacing $spacing -pitch $upper_strap_pitch -offset $offset
   add_pdn_stripe -grid core -layer $vertical -width $width -spacing $spacing -pitch $upper_strap_pitch -offset $offset
-  add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers [list M2 $drop]
-  add_pdn_connect -grid core -layers [list $drop $horizontal]
   # Wider cut pitches keep the V6 and V8 arrays within the via spacing rules.
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers [list M2 $drop] -cut_pitch 0.078
+  add_pdn_connect -grid core -layers [list $drop $horizontal]
   add_pdn_connect -grid core -layers [list $horizontal $vertical] -cut_pitch 0.114
 
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_masters
-  add_pdn_connect -grid partitions -layers [list M6 $drop] -cut_pitch 0.078
+  # The memory port draws most of the current, so a second set of straps
+  # on the drop layer stands between the core's over it.
+  foreach {master extra} $partition_extra_straps {
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master
+    if {$extra} {
+      lassign $vertical_strap width spacing offset
+      add_pdn_stripe -grid $master -layer $drop -width $width -spacing $spacing -pitch $strap_pitch \
+        -offset [expr {$offset + $strap_pitch / 2.0}]
+      add_pdn_connect -grid $master -layers [list $drop $horizontal]
+    }
+    add_pdn_connect -grid $master -layers [list M6 $drop] -cut_pitch 0.078
+  }
 }
 
 pdngen

@@ -15,6 +15,9 @@ set band_height 11.880
 # the band and the control column alone came out 96 % full at placement.
 set slice_gap 11.880
 set aspect_ratio 1.5
+# Rows along the north and south edges hold the top's buffers of the
+# register-file and L2 ports, between each port and its partition pin.
+set edge_strip 2.16
 
 # PARTITION OUTLINES
 # The slice width is chosen so that the die comes out 1.5 times as wide as
@@ -30,7 +33,7 @@ set best_error 1.0
 for {set n 60} {$n < 200} {incr n} {
   set width [expr {0.432 * $n + 0.216}]
   set row [expr {4 * $width + 3 * $slice_gap}]
-  set height [expr {[rows_for $slice_core $width] + $band_height + [rows_for $port_core $row]}]
+  set height [expr {[rows_for $slice_core $width] + $band_height + [rows_for $port_core $row] + 2 * $edge_strip}]
   set error [expr {abs(($column_width + $row) / $height - $aspect_ratio)}]
   if {$error < $best_error} {
     set best_error $error
@@ -42,7 +45,9 @@ set slice_height [rows_for $slice_core $slice_width]
 set port_width $row_width
 set port_height [rows_for $port_core $port_width]
 set die_width [expr {$column_width + $row_width}]
-set die_height [expr {$port_height + $band_height + $slice_height}]
+set die_height [expr {$edge_strip + $port_height + $band_height + $slice_height + $edge_strip}]
+set port_y $edge_strip
+set band_y [expr {$port_y + $port_height}]
 
 # slice l column, in the memory port and in the top
 proc slice_column_x {lane} {

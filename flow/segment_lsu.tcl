@@ -26,7 +26,8 @@ set strap_layers {M7 M8 M9}
 set strap_pitch 10.8
 set vertical_strap {0.544 0.224 1.0}    ;# M7: width, spacing, offset of each VDD and VSS pair
 set upper_strap {1.6 1.0 2.0}          ;# M8 and M9
-set upper_strap_pitch 21.6
+set upper_strap_pitch 10.8
+set partition_extra_straps {lane_slice 0 memory_port 1}   ;# M7 straps between the core's
 
 # PLACEMENT
 set place_density 0.85             ;# keeps the cells near the band and the column

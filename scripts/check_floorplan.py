@@ -46,7 +46,7 @@ SETTINGS = [
     "die_size", "macro_master", "macro_lefs", "macro_halo", "signal_layers", "clock_layers",
     "pin_layer_horizontal", "pin_layer_vertical", "grid_pin_layer", "strap_layers", "scan_chains",
     "slice_width", "slice_height", "slice_gap", "port_width", "port_height", "column_width",
-    "band_height", "slice_utilization", "port_utilization", "slice_orientations",
+    "band_height", "slice_utilization", "port_utilization", "slice_orientations", "edge_strip",
 ]
 
 
@@ -451,7 +451,9 @@ def check_top(check, settings, placed, masters, target):
         return
     port_box = bbox(ports[0], masters)
     check.expect(ports[0]["place"][2] == "N", "orientation", "memory port is %s" % ports[0]["place"][2])
-    check.expect(abs(port_box[1] - die[1]) < 0.01, "partitions", "memory port is not on the south edge")
+    strip = float(settings["edge_strip"])
+    check.expect(abs(port_box[1] - die[1] - strip) < 0.01, "partitions",
+                 "memory port is not %.2f um above the south edge" % strip)
     column = port_box[0] - die[0]
     check.expect(COLUMN_RANGE[0] <= column <= COLUMN_RANGE[1], "outline", "control column %.3f um" % column)
     boxes = []
@@ -461,7 +463,8 @@ def check_top(check, settings, placed, masters, target):
         orientation = {"N": "R0", "FN": "MY"}.get(component["place"][2], component["place"][2])
         check.expect(orientation == target["slice_orientations"][lane], "orientation",
                      "%s is %s" % (name, orientation))
-        check.expect(abs(box[3] - die[3]) < 0.01, "partitions", "%s is not on the north edge" % name)
+        check.expect(abs(die[3] - box[3] - strip) < 0.01, "partitions",
+                     "%s is not %.2f um below the north edge" % (name, strip))
         band = box[1] - port_box[3]
         check.expect(0 < band <= BAND_MAX, "outline", "band under %s is %.3f um" % (name, band))
         if lane > 0:

@@ -17,8 +17,8 @@ if {[llength $slices] != 4 || [llength $ports] != 1} {
   error "segment_lsu: expected 4 lane_slice and 1 memory_port, found [llength $slices] and [llength $ports]"
 }
 
-place_macro -macro_name [lindex $ports 0] -orientation R0 -location [list $column_width 0] -exact
-set slice_y [expr {$port_height + $band_height}]
+place_macro -macro_name [lindex $ports 0] -orientation R0 -location [list $column_width $port_y] -exact
+set slice_y [expr {$band_y + $band_height}]
 for {set lane 0} {$lane < 4} {incr lane} {
   place_macro -macro_name [lindex $slices $lane] -orientation [lindex $slice_orientations $lane] \
     -location [list [expr {$column_width + [slice_column_x $lane]}] $slice_y] -exact
@@ -50,8 +50,8 @@ if {$channel_y < [lindex $die_size 1]} {
 # registers stay free: their inputs close the one-cycle issue loop, so they
 # belong near the sequencer, and their outputs have the rest of the cycle
 # to reach the slices.
-set band_y0 [ord::microns_to_dbu $port_height]
-set band_y1 [ord::microns_to_dbu [expr {$port_height + $band_region_height}]]
+set band_y0 [ord::microns_to_dbu $band_y]
+set band_y1 [ord::microns_to_dbu [expr {$band_y + $band_region_height}]]
 set groups {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set x0 [expr {max($column_width, $column_width + [slice_column_x $lane] - $slice_gap / 2.0)}]
@@ -76,9 +76,10 @@ if {$grouped == 0} {
 }
 puts "band registers held below their slice: $grouped"
 
-# PINS ON PARTITION EDGES
-# A register-file or L2 port whose partition pin lies on the die edge gets
-# its pin on top of that pin, so the net needs no top-level wire.
+# PORTS BESIDE PARTITION PINS
+# A register-file or L2 port whose net ends on a partition pin at the
+# partition's edge toward the die edge stands on the die edge straight
+# across from that pin. Its port buffer goes in the edge rows between them.
 set die [$block getDieArea]
 set promoted {}
 foreach bterm [$block getBTerms] {
@@ -91,22 +92,27 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterm [lindex $iterms 0]
-  if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set box [$iterm getBBox]
-  if {[$box yMax] != [$die yMax] && [$box yMin] != [$die yMin]} {
+  set partition [$inst getBBox]
+  if {[$box yMax] == [$partition yMax] && [$partition yMax] + [ord::microns_to_dbu $edge_strip] == [$die yMax]} {
+    set y [ord::dbu_to_microns [$die yMax]]
+  } elseif {[$box yMin] == [$partition yMin] && [$partition yMin] - [ord::microns_to_dbu $edge_strip] == [$die yMin]} {
+    set y [ord::dbu_to_microns [$die yMin]]
+  } else {
     continue
   }
   set mpin [lindex [[$iterm getMTerm] getMPins] 0]
   set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
   place_pin -pin_name [$bterm getName] -layer $layer \
-    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-    -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $y] \
+    -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]] -force_to_die_boundary
   lappend promoted [$bterm getName]
 }
-puts "ports on partition pins: [llength $promoted]"
+puts "ports across from partition pins: [llength $promoted]"
 
 # OTHER PINS
 # Both clocks enter at the south-west corner, below the control column.
