@@ -148,6 +148,7 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
        signals on M1 to M5 and keep M6 for their straps, so the top's east-west nets run on M6 over
        the slice row. M6 stays closed within 1.08 um of a slice's pin edges, and no partition's
        obstructions reach past its edge, so that the top enters every partition pin from the band.
-       The grant registers are placed by timing, near the sequencer.
-     - Global route of the top (884 overflows, within what detailed routing closes) and detailed
+       The grant registers are placed by timing, near the sequencer. Rows 2.16 um deep along the
+       north and south edges hold the buffers of the register-file and L2 ports.
+     - Global route of the top (585 overflows, within what detailed routing closes) and detailed
        route with no violation; whole sign-off run of the top (run record *The top routes*)

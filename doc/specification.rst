@@ -406,11 +406,14 @@ Floorplan
   about 437 tracks, of which the exchange takes 256 at the centre, and grants, scan, reset and status
   for the far slices about 50.
 - The channels between the slices are 11.88 um wide and have rows for the top's own cells. The band
-  and the control column alone came out 96 % full at placement. The slices are shaped so that the
-  outline stays 1.5:1 with these channels.
+  and the control column alone came out 83 % full at placement (3,238 um2 of cells in 3,888 um2 of
+  rows). The slices are shaped so that the outline stays 1.5:1 with these channels.
 - The lane slices route their signals on M1 to M5 and use M6 only for their supply straps, so the top
   runs east-west nets on M6 between those straps over the slice row. Over the memory port the top has
   only M7, which is vertical.
+- Rows 2.16 um deep run along the north and south edges, above the slices and below the memory
+  port. They hold the buffers of the register-file and L2 ports: each port stands on the die edge
+  straight across from its partition pin, with its buffer between them.
 - The memory port spans the same width as the slice row, and its output pins for slice l lie below
   slice l, so the fill and store buses run straight up. Its eight macros stand in bit order west to
   east, two under each slice column, with their pins facing the rotator and the output registers.
@@ -419,16 +422,29 @@ Floorplan
   edge.
 
 Layers. Partitions use M1 to M6 (the lane slices M6 for their straps alone), the top M1 to M7, and the
-top's power grid M8 and M9. SLVT cells are at
-most 28 % of all cells.
+top's power grid M8 and M9. SLVT cells are at most 28 % of all cells.
+
+Outline at RTL freeze. The RTL is frozen at commit 5926ce7. The outline derived from its synthesized
+areas is:
+
+================== =================== ============================================
+item               size (um)           derived from
+================== =================== ============================================
+die                234.792 x 156.060   1.504:1, 36,642 um2
+lane slice         46.872 x 83.160     1,632.5 um2 of cells and two macros at 54 %
+memory port        223.128 x 56.700    3,945.3 um2 of cells and eight macros at 46 %
+control column     11.664 wide
+band, channels     11.880
+edge rows          2.160 deep          north and south, for the top's port buffers
+================== =================== ============================================
 
 Power
 -----
 
 Partitions use M1 rails, M5 straps and M6 straps as block pins. Each partition straps its own macros,
 with M5 straps onto their M4 supply stripes, so the macros' current flows through the partition's grid.
-The top carries its grid on M8 and M9 and drops through M7 to the partitions' M6 straps and to its own
-rows. The static IR-drop limit of 3 % per rail is shared: 2 % for the top's grid and 1 % inside each
+The top carries its grid on M8 and M9 (straps every 10.8 um) and drops through M7 to the partitions'
+M6 straps and to its own rows. Over the memory port, M7 straps stand twice as close as elsewhere. The static IR-drop limit of 3 % per rail is shared: 2 % for the top's grid and 1 % inside each
 partition, because the drops of the two levels add. Every SRAM macro is counted at 4 mW, so the memory
 port carries 32 mW of macro current through its own grid, and its drop is the one to watch first.
 
