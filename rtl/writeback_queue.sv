@@ -107,8 +107,25 @@ module writeback_queue (
   end
 
   // CHECKS
+  // The check starts once reset has been held for four edges. In a
+  // gate-level simulation of the top this unit starts from random register
+  // values, and its reset comes through the top's reset pipeline, which
+  // shifts out random levels first.
+  bit [2:0] reset_edges = 3'd0;
+  bit checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_q_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_q_n && push) begin
+    if (rst_q_n && checks_armed && push) begin
       assert (count_q + 4'(rf_wr_valid) < 4'(lsu_pkg::QUEUE_DEPTH));
     end
   end
