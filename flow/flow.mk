@@ -1,7 +1,7 @@
 # PLACE AND ROUTE STAGES
 # make floorplan|scan-swap|grid|place-global|scan-stitch|place|cts|global-route|route|eco|final|views|check-floorplan LEVEL=<level>
 # make layout LEVEL=<level>: to GDS, and for a partition its views too
-# make signoff: every level to GDS, then the whole sign-off run of each
+# make signoff: every level to GDS, the whole sign-off run of each, and the own checks
 # PNR_RUN comes from the tool settings in tools/.
 
 LEVEL ?= lane_slice
@@ -169,10 +169,14 @@ signoff-full:
 $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level)):
 	$(MAKE) --no-print-directory layout LEVEL=$(patsubst layout-%,%,$@)
 
+# Every whole run and the project's own checks go, whatever the others gave.
 signoff:
 	$(MAKE) -j2 $(foreach p,$(PARTITIONS),layout-$(p))
 	$(MAKE) --no-print-directory layout-segment_lsu
-	for level in $(PARTITIONS) segment_lsu; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || exit 1; done
+	@failed=0; \
+	for level in $(PARTITIONS) segment_lsu; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || failed=1; done; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	test $$failed -eq 0
 
 # Partitions run side by side, four threads each.
 $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/%): THREADS = 4

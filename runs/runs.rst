@@ -161,5 +161,115 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 51.6 x 75.6
      - partition_layout (third run)
+   * - 12-20 19:52
+     - segment_lsu
+     - e80fe58
+     - global route (stops)
+     - n/a
+     - n/a
+     - n/a
+     - 42,536
+     - not run
+     - 222.7 x 147.4
+     - top_route (old floorplan, rerun)
+   * - 12-20 20:07
+     - segment_lsu
+     - e80fe58, trial flows
+     - global route (stops)
+     - -370 to -52 at GR
+     - n/a
+     - n/a
+     - 39,105 to 748
+     - not run
+     - 231.3 x 154.4
+     - top_route (channels, density, adjustments, grants, crosstalk)
+   * - 12-20 20:35
+     - segment_lsu
+     - fa2fc8b
+     - GDS with 9,476 router violations
+     - +4.8
+     - 0
+     - +6.6
+     - 884
+     - 9,476 markers
+     - 231.3 x 154.4
+     - top_route (obstructions past the partition edges)
+   * - 12-20 21:22
+     - segment_lsu
+     - fa2fc8b
+     - GDS, router clean
+     - +30.3
+     - 0
+     - +2.2
+     - 884
+     - 0 markers
+     - 231.3 x 154.4
+     - top_route
+   * - 12-20 22:39
+     - memory_port
+     - b2b096e
+     - GDS, whole sign-off with record: SIGNOFF PASS
+     - +18.5
+     - 0
+     - +9.5
+     - 40
+     - 0
+     - 219.7 x 57.8
+     - top_route
+   * - 12-20 22:53
+     - lane_slice
+     - b2b096e
+     - GDS, whole sign-off with record: SIGNOFF PASS
+     - +25.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 46.0 x 84.8
+     - top_route
+   * - 12-20 23:40
+     - segment_lsu
+     - b2b096e
+     - GDS, whole sign-off: SIGNOFF FAIL (6 checks)
+     - +0.3
+     - 0
+     - +4.2
+     - 883
+     - 2 rules
+     - 231.3 x 154.4
+     - top_route (first whole run)
+   * - 12-21 00:05
+     - lane_slice
+     - 51e524a
+     - GDS, whole sign-off with record: SIGNOFF PASS
+     - +37.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 46.9 x 83.2
+     - top_route
+   * - 12-21 00:31
+     - memory_port
+     - 51e524a
+     - GDS, whole sign-off with record: SIGNOFF PASS
+     - +1.7
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 223.1 x 56.7
+     - top_route
+   * - 12-21 01:20
+     - segment_lsu
+     - 51e524a, RTL 5926ce7
+     - GDS, whole sign-off: SIGNOFF FAIL (gatesim, ir, levels)
+     - +18.4
+     - 0
+     - +9.4
+     - 585
+     - 0
+     - 234.8 x 156.1
+     - top_route (second whole run)
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

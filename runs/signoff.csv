@@ -2,30 +2,45 @@ name,figure,value
 lane_slice,bench_cycles,2129
 lane_slice,bench_seg2_load_interval_cycles,8
 lane_slice,bench_seg8_load_interval_cycles,64
-lane_slice,cell_area_um2,2242.96
-lane_slice,core_area_um2,3900.56
-lane_slice,die_area_um2,3900.56
+lane_slice,cell_area_um2,2273.31
+lane_slice,core_area_um2,3897.88
+lane_slice,die_area_um2,3897.88
 lane_slice,excepted_endpoints,0
 lane_slice,exceptions,1
-lane_slice,hold_slack_ns,0.00777
+lane_slice,hold_slack_ns,0.008387
 lane_slice,period_ns,1.06667
-lane_slice,power_mw,21.1468
-lane_slice,setup_slack_ns,0.025528
+lane_slice,power_mw,21.1916
+lane_slice,setup_slack_ns,0.036962
 lane_slice,synth_cells,7701
 lane_slice,timed_endpoints,22440
-lane_slice,wire_length_um,76484.5
+lane_slice,wire_length_um,77556.5
 memory_port,bench_cycles,2129
 memory_port,bench_seg2_load_interval_cycles,8
 memory_port,bench_seg8_load_interval_cycles,64
-memory_port,cell_area_um2,5125.58
-memory_port,core_area_um2,12692.6
-memory_port,die_area_um2,12692.6
+memory_port,cell_area_um2,5298.58
+memory_port,core_area_um2,12651.4
+memory_port,die_area_um2,12651.4
 memory_port,excepted_endpoints,0
 memory_port,exceptions,1
-memory_port,hold_slack_ns,0.009542
+memory_port,hold_slack_ns,0.008767
 memory_port,period_ns,1.06667
-memory_port,power_mw,81.7219
-memory_port,setup_slack_ns,0.018464
+memory_port,power_mw,81.5417
+memory_port,setup_slack_ns,0.001712
 memory_port,synth_cells,23839
-memory_port,timed_endpoints,43688
-memory_port,wire_length_um,321092
+memory_port,timed_endpoints,43556
+memory_port,wire_length_um,310542
+segment_lsu,bench_cycles,2129
+segment_lsu,bench_seg2_load_interval_cycles,8
+segment_lsu,bench_seg8_load_interval_cycles,64
+segment_lsu,cell_area_um2,3396.4
+segment_lsu,core_area_um2,36641.6
+segment_lsu,die_area_um2,36641.6
+segment_lsu,excepted_endpoints,0
+segment_lsu,exceptions,1
+segment_lsu,hold_slack_ns,0.009357
+segment_lsu,period_ns,1.06667
+segment_lsu,power_mw,172.852
+segment_lsu,setup_slack_ns,0.018415
+segment_lsu,synth_cells,16140
+segment_lsu,timed_endpoints,31376
+segment_lsu,wire_length_um,226078

@@ -74,3 +74,7 @@ centre include the trunks, the sequencer's command copies to the far slices, the
 repair buffers) or horizontal routing for the top over the partitions. Either changes the Floorplan
 section of the specification and needs the same review as the plan. The top's routing, GDS, views,
 ECO and sign-off stay open until then.
+
+Follow-up: the run record *The top routes* takes the top from here to GDS and its whole sign-off
+runs, with channels that have rows, M6 over the slices and rows for the port buffers along the
+north and south edges.
