@@ -271,5 +271,38 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - top_route (second whole run)
+   * - 12-21 01:29
+     - lane_slice
+     - 51e524a, RTL 2862bb9
+     - whole sign-off with record: SIGNOFF PASS
+     - +37.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 46.9 x 83.2
+     - top_route (third runs)
+   * - 12-21 01:55
+     - memory_port
+     - 51e524a, RTL 2862bb9
+     - whole sign-off with record: SIGNOFF PASS
+     - +1.7
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 223.1 x 56.7
+     - top_route (third runs)
+   * - 12-21 02:39
+     - segment_lsu
+     - 51e524a, RTL 2862bb9
+     - whole sign-off with record: SIGNOFF OPEN (ir)
+     - +18.4
+     - 0
+     - +9.4
+     - 585
+     - 0
+     - 234.8 x 156.1
+     - top_route (third runs)
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

@@ -149,9 +149,11 @@ minutes: 26 checks passed, and gatesim, ir and levels failed.
   come through, as the concurrent ones did before. It needs the same arming.
 - ir fails: VDD 4.04 % at the memory port's centre, VSS 3.33 % at the north-east corner of the north
   edge rows (at most 2 %). The top's analysis draws each partition's whole current (82 mW for the
-  memory port) at one point of the partition, which the denser grid did not relieve; the VSS worst
-  point carries no current itself and sits on the top row's rail beyond the last M7 strap pair. Not
-  yet analysed further.
+  memory port) at the partition's centre on each of its supply straps, and the current converges
+  there along the M6 straps from the nearest M7 strap; the denser grid did not relieve it. The VSS
+  worst point lies on the top rail of the north edge rows, which has via stacks up to the M7 straps
+  only in the column and the channels: across slice 3 it is fed over 50 um of M1 and M2. The rows
+  beside the slices need stacks of their own.
 
 The project's own checks on this layout (``make checks``, ended 00:25) all pass:
 
@@ -186,3 +188,29 @@ verdict              SIGNOFF PASS     SIGNOFF PASS
 ==================== ================ ================ ===============================
 
 The memory port's setup margin of 1.7 ps is thin.
+
+Third runs, on the RTL of commit 2862bb9
+----------------------------------------
+
+Commit 2862bb9 arms the write-back queue's assertion like the others; the netlists are unchanged, so
+the layouts of commit 51e524a stand. All three whole runs were repeated on it, one at a time:
+
+=============== ===== ======================================================================
+level           ended verdict
+=============== ===== ======================================================================
+lane_slice      01:29 SIGNOFF PASS, 27 checks
+memory_port     01:55 SIGNOFF PASS, 27 checks
+segment_lsu     02:39 SIGNOFF OPEN, 28 checks passed, ir open (pending): VDD 4.04 %, VSS 3.33 %
+=============== ===== ======================================================================
+
+Excerpt of the top's run::
+
+    PASS  gatesim      24 of 24 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.038 % (at most 2), 28.3 mV at u_memory_port (123.228, 30.477)
+            fail drop/VSS: 3.3333 % (at most 2), 23.3 mV at output3771 (232.848, 156.06)
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN segment_lsu (not signed off): 28 passed; open: ir
+
+Not done: the static IR drop of the top, whose two causes are above, and a second look at the
+memory port's 1.7 ps of setup margin.
