@@ -413,7 +413,9 @@ Floorplan
   only M7, which is vertical.
 - Rows 2.16 um deep run along the north and south edges, above the slices and below the memory
   port. They hold the buffers of the register-file and L2 ports: each port stands on the die edge
-  straight across from its partition pin, with its buffer between them.
+  straight across from its partition pin, with its buffer between them. The outermost row on each
+  of these edges is left out (the core stops 0.27 um inside the die), because the port pins on the
+  edge would block the via stacks of a rail lying on it.
 - The memory port spans the same width as the slice row, and its output pins for slice l lie below
   slice l, so the fill and store buses run straight up. Its eight macros stand in bit order west to
   east, two under each slice column, with their pins facing the rotator and the output registers.
@@ -442,11 +444,13 @@ Power
 -----
 
 Partitions use M1 rails, M5 straps and M6 straps as block pins. Each partition straps its own macros,
-with M5 straps onto their M4 supply stripes, so the macros' current flows through the partition's grid.
-The top carries its grid on M8 and M9 (straps every 10.8 um) and drops through M7 to the partitions'
-M6 straps and to its own rows. Over the memory port, M7 straps stand twice as close as elsewhere. The static IR-drop limit of 3 % per rail is shared: 2 % for the top's grid and 1 % inside each
-partition, because the drops of the two levels add. Every SRAM macro is counted at 4 mW, so the memory
-port carries 32 mW of macro current through its own grid, and its drop is the one to watch first.
+with M5 straps onto their M4 supply stripes, so the macros' current flows through the partition's
+grid. The top carries its grid on M8 and M9 (straps every 10.8 um) and drops through M7 to the
+partitions' M6 straps and to its own rows. Over the memory port, M7 straps stand twice as close as
+elsewhere (5.4 um), with the first and last pair 0.3 um inside its west and east edges. The static
+IR-drop limit of 3 % per rail is shared: 2 % for the top's grid and 1 % inside each partition, because
+the drops of the two levels add. Every SRAM macro is counted at 4 mW, so the memory port carries 32 mW
+of macro current through its own grid, and its drop is the one to watch first.
 
 Sizes
 -----

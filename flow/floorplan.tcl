@@ -9,7 +9,9 @@ apply_tool_settings
 
 # DIE, ROWS AND TRACKS
 set die [list 0 0 {*}$die_size]
-initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
+set margin [expr {[info exists core_margin_y] ? $core_margin_y : 0.0}]
+set core [list 0 $margin [lindex $die_size 0] [expr {[lindex $die_size 1] - $margin}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -45,14 +45,12 @@ if {$grid_kind eq "block"} {
   add_pdn_connect -grid core -layers [list $drop $horizontal]
   add_pdn_connect -grid core -layers [list $horizontal $vertical] -cut_pitch 0.114
 
-  # The memory port draws most of the current, so a second set of straps
-  # on the drop layer stands between the core's over it.
-  foreach {master extra} $partition_extra_straps {
+  foreach {master straps} $partition_straps {
     define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master
-    if {$extra} {
-      lassign $vertical_strap width spacing offset
-      add_pdn_stripe -grid $master -layer $drop -width $width -spacing $spacing -pitch $strap_pitch \
-        -offset [expr {$offset + $strap_pitch / 2.0}]
+    if {[llength $straps] > 0} {
+      lassign $straps pitch offset
+      lassign $vertical_strap width spacing
+      add_pdn_stripe -grid $master -layer $drop -width $width -spacing $spacing -pitch $pitch -offset $offset
       add_pdn_connect -grid $master -layers [list $drop $horizontal]
     }
     add_pdn_connect -grid $master -layers [list M6 $drop] -cut_pitch 0.078

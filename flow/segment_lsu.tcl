@@ -1,5 +1,8 @@
 # FLOORPLAN
 set die_size [list $die_width $die_height]
+# The rows stop one row short of the north and south edges, where the port
+# pins would block the via stacks of the outermost rail.
+set core_margin_y 0.27
 set partition_masters {lane_slice memory_port}
 set macro_lefs {}
 set macro_libs {}
@@ -27,7 +30,11 @@ set strap_pitch 10.8
 set vertical_strap {0.544 0.224 1.0}    ;# M7: width, spacing, offset of each VDD and VSS pair
 set upper_strap {1.6 1.0 2.0}          ;# M8 and M9
 set upper_strap_pitch 10.8
-set partition_extra_straps {lane_slice 0 memory_port 1}   ;# M7 straps between the core's
+# The analysis draws a partition's current at the middle and the ends of
+# each of its M6 straps, so the memory port, which draws most of the
+# current, gets M7 pairs at half the pitch, the first and last 0.3 um in
+# from its edges. At the full pitch its VDD drop was 4.04 %.
+set partition_straps {lane_slice {} memory_port {5.4 0.3}}   ;# M7 pitch and offset over each partition
 
 # PLACEMENT
 set place_density 0.85             ;# keeps the cells near the band and the column
