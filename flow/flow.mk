@@ -128,6 +128,8 @@ $(BUILD)/%/final.png: $(call stamp,flow/picture.tcl) $(BUILD)/%/final.odb
 # technology file lists every LEF by its full path, because a relative one
 # counts from the DEF's folder and the vias would be lost. The fakeregfile
 # has no layout of its own, and a partition's layout comes from its own GDS.
+# With its dates fixed, a layout streamed again from an unchanged DEF is the
+# same file, so the partitions' sign-off runs still hold for it.
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -144,13 +146,15 @@ $(BUILD)/$(1)/final/$(1).lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	    -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$$(CELL_LEFS) $$(LEFS_$(1)),<lef-files>$$(abspath $$(lef))</lef-files>)|' \
 	    $$< > $$@
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final/$(1).lyt $$(BLOCK_GDS_$(1))
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final/$(1).lyt $$(BLOCK_GDS_$(1)) \
+  $(call stamp,flow/gds_dates.py)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz \
 	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
 	  -rd in_files="$(CELL_GDS) $$(BLOCK_GDS_$(1))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(BUILD)/$(1)/final/$(1).lyt -rd out_file=$$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	python3 flow/gds_dates.py $$@ >> $(BUILD)/$(1)/logs/gds.log || { rm -f $$@; exit 1; }
 endef
 $(foreach level,$(PARTITIONS) segment_lsu,$(eval $(call level_gds,$(level))))
 
