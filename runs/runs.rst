@@ -304,5 +304,60 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - top_route (third runs)
+   * - 12-21 03:19
+     - segment_lsu
+     - 168bf4c, RTL 2862bb9
+     - GDS (flow report)
+     - +18.6
+     - 0
+     - +10.3
+     - 699
+     - 0
+     - 234.8 x 156.1
+     - top_ir
+   * - 12-21 04:09
+     - segment_lsu
+     - 168bf4c, RTL 2862bb9
+     - whole sign-off: SIGNOFF FAIL (levels: the partitions' GDS streamed again with new dates)
+     - +26.5
+     - 0
+     - +10.2
+     - 699
+     - 0
+     - 234.8 x 156.1
+     - top_ir
+   * - 12-21 04:24
+     - lane_slice
+     - 6555870, RTL 2862bb9
+     - whole sign-off with record: SIGNOFF PASS
+     - +37.0
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 46.9 x 83.2
+     - top_ir
+   * - 12-21 04:46
+     - memory_port
+     - 6555870, RTL 2862bb9
+     - whole sign-off with record: SIGNOFF PASS
+     - +1.7
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 223.1 x 56.7
+     - top_ir
+   * - 12-21 05:23
+     - segment_lsu
+     - 168bf4c and 6555870, RTL 2862bb9
+     - whole sign-off with record: SIGNOFF PASS
+     - +26.5
+     - 0
+     - +10.2
+     - 699
+     - 0
+     - 234.8 x 156.1
+     - top_ir
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

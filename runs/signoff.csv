@@ -32,15 +32,15 @@ memory_port,wire_length_um,310542
 segment_lsu,bench_cycles,2129
 segment_lsu,bench_seg2_load_interval_cycles,8
 segment_lsu,bench_seg8_load_interval_cycles,64
-segment_lsu,cell_area_um2,3396.4
-segment_lsu,core_area_um2,36641.6
+segment_lsu,cell_area_um2,3312.49
+segment_lsu,core_area_um2,36514.9
 segment_lsu,die_area_um2,36641.6
 segment_lsu,excepted_endpoints,0
 segment_lsu,exceptions,1
-segment_lsu,hold_slack_ns,0.009357
+segment_lsu,hold_slack_ns,0.010183
 segment_lsu,period_ns,1.06667
-segment_lsu,power_mw,172.852
-segment_lsu,setup_slack_ns,0.018415
+segment_lsu,power_mw,172.829
+segment_lsu,setup_slack_ns,0.026515
 segment_lsu,synth_cells,16140
 segment_lsu,timed_endpoints,31376
-segment_lsu,wire_length_um,226078
+segment_lsu,wire_length_um,227750
