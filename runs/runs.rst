@@ -359,5 +359,16 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - top_ir
+   * - 12-21 06:38
+     - all
+     - c023b14, RTL 2862bb9
+     - make signoff on a fresh clone: three SIGNOFF PASS, own checks pass, GDS identical
+     - +26.5
+     - 0
+     - +10.2
+     - 699
+     - 0
+     - 234.8 x 156.1
+     - top_ir (clean rebuild)
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

@@ -95,3 +95,12 @@ and skew 50.3 ps over both clocks at SS (265.6 ps and 38.6 ps at FF); the slice 
 
 VDD keeps 0.48 % of margin, at the memory port's centre. A pitch of 2.7 um there would give about
 0.9 %, at twice the M7 used over the memory port.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit c023b14, with an empty build folder, took 89 minutes
+and ended with every check passing: synthesis and the layouts of all three levels, then lane_slice
+(ended 05:39), memory_port (06:00) and the top (06:38) SIGNOFF PASS, each with its record check
+passing against ``runs/signoff.csv``, then the project's own checks with the same figures as above.
+Its three GDS files are byte for byte those of the runs above.
