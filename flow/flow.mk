@@ -1,7 +1,8 @@
 # PLACE AND ROUTE STAGES
 # make floorplan|scan-swap|grid|place-global|scan-stitch|place|cts|global-route|route|eco|final|views|check-floorplan LEVEL=<level>
 # make layout LEVEL=<level>: to GDS, and for a partition its views too
-# make signoff: every level to GDS, the whole sign-off run of each, and the own checks
+# make signoff: every level to GDS, the whole sign-off run of each, the own checks and the hand-off
+# make handoff: the hand-off package from the last runs
 # PNR_RUN comes from the tool settings in tools/.
 
 LEVEL ?= lane_slice
@@ -180,15 +181,27 @@ signoff:
 	@failed=0; \
 	for level in $(PARTITIONS) segment_lsu; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || failed=1; done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
 	test $$failed -eq 0
+
+# HAND-OFF
+# Every level's GDS, abstract, timing views, netlist, parasitics and
+# constraints, with pin orders, budgets and the flat timing and IR reports,
+# in build/handoff. The reports come from the last whole sign-off runs and
+# own checks, and each run must have read the GDS that is handed off.
+.PHONY: handoff
+handoff: $(foreach level,$(PARTITIONS) segment_lsu,$(BUILD)/$(level)/final/$(level).gds \
+  $(BUILD)/$(level)/views/$(level).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(c).lib))
+	python3 flow/handoff.py --build $(BUILD) --out $(BUILD)/handoff
 
 # Partitions run side by side, four threads each.
 $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/%): THREADS = 4
 
-# Partition views for the top, from the routed partition (VIEW_SOURCE),
-# one corner a session.
+# Views of each level, from its routed database (VIEW_SOURCE), one corner a
+# session. The partitions' views build the top, and the top's go to the
+# hand-off.
 VIEW_SOURCE ?= final
-define partition_views
+define level_views
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(call stamp,flow/views.tcl) $(BUILD)/$(1)/$(VIEW_SOURCE).odb
 	$$(call run_stage,$(1),views,views/$(1)_slow.lib,views_slow,VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE))
 $(BUILD)/$(1)/views/$(1)_typical.lib: $(call stamp,flow/views.tcl) $(BUILD)/$(1)/$(VIEW_SOURCE).odb
@@ -196,7 +209,7 @@ $(BUILD)/$(1)/views/$(1)_typical.lib: $(call stamp,flow/views.tcl) $(BUILD)/$(1)
 $(BUILD)/$(1)/views/$(1)_fast.lib: $(call stamp,flow/views.tcl) $(BUILD)/$(1)/$(VIEW_SOURCE).odb
 	$$(call run_stage,$(1),views,views/$(1)_fast.lib,views_fast,VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE))
 endef
-$(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
+$(foreach level,$(PARTITIONS) segment_lsu,$(eval $(call level_views,$(level))))
 $(BUILD)/segment_lsu/floorplan.odb: \
   $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib))
 

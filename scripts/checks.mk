@@ -81,4 +81,5 @@ checks-cases:
 	$(call expect_fail,python3 scripts/targets.py --flat tests/cases/targets/flat \
 	  $(foreach level,$(CHECK_LEVELS),--def $(level)=tests/cases/targets/$(level).def) \
 	  $(foreach level,lane_slice memory_port,--synth $(level)=tests/cases/targets/$(level)_synth.v),targets,FAIL targets outline); \
+	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	test $$failed -eq 0

@@ -1,0 +1,129 @@
+Stevensite-LSU integration notes
+================================
+
+The unit is delivered as one hard block, ``segment_lsu``, with the memory port and the four lane slices
+already assembled inside it. These notes say what the core's integration receives, how the block is
+placed, clocked, reset, powered and tested, and what the timing views assume. The ports and registers
+are specified in the interface specification, and the budgets behind the port timing in the partition
+port budgets note.
+
+Hand-off package
+----------------
+
+``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and the
+project's own checks, and ends with ``make handoff``, which collects the results in ``build/handoff``.
+The package is made only if the sign-off run of each level read the GDS that is handed off, and if the
+flat timing reports are younger than the final netlists. Its ``MANIFEST`` names the source commit, each
+level's sign-off verdict and the SHA-256 of every file.
+
+=============== ==========================================================================================
+folder          contents
+=============== ==========================================================================================
+gds/            ``segment_lsu.gds``, the assembled layout with both partitions' layouts merged in, and
+                each partition's own GDS
+lef/            abstracts of the top and of both partitions
+lib/            timing views of each level at SS, TT and FF, each written in a session of its own from the
+                constraints without their driving cell
+netlist/        final netlists of each level, with scan chains, clock trees and repair buffers
+spef/           parasitics of each level's routed layout, extracted by the flow at the slow corner
+sdc/            constraints of each level in the func and shift modes
+pins/           pin order of each level (edge, order along the edge, layer, centre)
+budgets/        the partition port budgets note
+flat_timing/    setup and hold reports of the flat assembly in both modes at SS and FF, the clock
+                arrivals, and the slice-budget check at all four slice placements
+ir/             voltage maps of both rails at every level and a summary of the sign-off drop figures
+=============== ==========================================================================================
+
+Placement and pins
+------------------
+
+The block is 234.792 x 156.060 um and is placed in R0, since its pin edges follow the data flow. The
+abstract blocks every layer from M1 to M9 over the whole outline, so the core routes around it.
+
+=========== ======= ===================================================================================
+edge        layer   pins
+=========== ======= ===================================================================================
+west        M4      micro-op issue and completion, AXI4-Lite, resets, ``scan_en`` and the scan ports
+                    (257 pins)
+north       M5      register-file write and read ports, lanes 0 to 3 from west to east (1,104 pins)
+south       M5      ``clk`` and ``axi_aclk`` at the south-west corner, then the L2 read and request ports
+                    (1,137 pins)
+east        none
+=========== ======= ===================================================================================
+
+Clocks
+------
+
+``clk`` enters at 3.900 um and ``axi_aclk`` at 7.788 um from the south-west corner, both on M5 on the
+south edge. ``axi_aclk`` must be the core's divide-by-two of ``clk`` with rising edges aligned, because
+the crossings between the two clocks are timed as synchronous paths and have no synchronizer.
+
+The clock trees inside the block give an insertion delay of 432.1 ps at SS and 265.6 ps at FF from the
+clock pins to the registers, with 50.3 ps and 38.6 ps of skew over both clocks (flat timing of the
+layouts of commit 168bf4c). The core's spine should deliver ``clk`` early by that delay, so that the
+registers line up with those of the core's other units. The timing views count from the clock pins,
+so their arcs include the insertion delay. The port budgets of the specification count from the mean
+clock arrival at the registers, as the constraints do.
+
+Resets and neighbours
+---------------------
+
+``rst_n`` (``clk``) and ``axi_aresetn`` (``axi_aclk``) are synchronous and active low, and each is
+registered at the boundary. ``rst_n`` must be held low for at least four ``clk`` cycles and
+``axi_aresetn`` for at least two ``axi_aclk`` cycles. ``rst_n`` is also the reset of the L2 slice's,
+the register file's and the micro-op issuer's ports towards this unit, and the interface specification
+(Resets) states what each of them must do while it is asserted. The L2 slice's credits start at zero,
+and the unit hands out its own only after its reset has ended.
+
+Port timing
+-----------
+
+The constraints drive every input with a BUFx4_ASAP7_75t_R and load every output with 4 fF. Inputs and
+outputs are held to the specification's budgets (L2 read 580 ps, L2 request 530 ps, register-file
+ports 430 ps, micro-op ports 480 ps and AXI4-Lite 750 ps). The timing views have no combinational arc
+from an input to an output. They leave the driving cell out, so the core's own driver is not counted
+twice.
+
+Power
+-----
+
+VDD and VSS are pins on M9: 22 straps of each, 1.6 um wide, every 10.8 um over the full height. The
+core's grid must land on every strap. The sign-off analysis takes every M9 strap as an ideal supply,
+and a block fed from fewer points will drop more than it shows.
+
+=========================== ===================== ============================ =========
+level                       limit                 static drop (VDD, VSS)       run
+=========================== ===================== ============================ =========
+top grid                    2 %                   1.52 %, 0.79 %               12-21 05:23
+memory port                 1 %                   0.79 %, 0.84 %               12-21 04:46
+lane slice                  1 %                   0.80 %, 0.74 %               12-21 04:24
+=========================== ===================== ============================ =========
+
+The drop rests on the workload run's power (172.8 mW at TT, at the 937.5 MHz clock) with every SRAM
+macro counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
+
+Scan and test
+-------------
+
+In the shift mode both clocks run at 100 MHz with ``scan_en`` at 1, and ``scan_en`` is the test enable
+of every clock gate. The twelve chains each have their own top-level ports on the west edge. Their
+numbering is given in the specification (Modes and scan).
+
+============================== =============== ==========
+chains                         domain          flops
+============================== =============== ==========
+``scan_in[7:0]``, slices       ``clk``         2,148 each
+``scan_in[9:8]``, memory port  ``clk``         3,862 each
+``scan_in[10]``, top           ``clk``         4,735
+``scan_in[11]``, configuration ``axi_aclk``    74
+============================== =============== ==========
+
+The scan flops feed the chain from their inverted output. Every chain passes an even number of
+inverting stages, so the shifted data leaves it as it went in. The project's scan shift simulation of
+the final netlists counts these stages and checks every bit at the end of each chain.
+
+Open points
+-----------
+
+The README lists what is still open. For the integration the ones that matter are the memory port's
+setup margin of 1.7 ps at sign-off and the least slice-budget spare of 4.8 ps, both at SS.
