@@ -370,5 +370,16 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - top_ir (clean rebuild)
+   * - 12-21 07:05
+     - segment_lsu
+     - c5965b5, RTL 2862bb9
+     - global route, trial of 100 and 200 congestion rounds
+     - -18.1
+     - -38.1
+     - +5.5
+     - 699
+     - n/a
+     - 234.8 x 156.1
+     - top_route
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

@@ -214,3 +214,20 @@ Excerpt of the top's run::
 
 Not done: the static IR drop of the top, whose two causes are above, and a second look at the
 memory port's 1.7 ps of setup margin.
+
+Overflow at the end of global routing
+-------------------------------------
+
+The top's global route ends with 699 tracks of overflow on 671 gcell edges, in the band (y = 59 to
+71 um, under slices 1 and 2), with the exchange trunks, clock leaves and band registers' nets on the
+crowded edges. The router counts it against the capacity that the layer adjustments leave (30 % kept
+back on M2 and M3, 15 % above), and ends its rounds as soon as no edge is short of real tracks::
+
+    [INFO GRT-9038] Overflow: 699 tracks on 671 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9010] 671 gcell edges exceed the adjusted capacity by 699 tracks; all have free tracks.
+
+A trial on 12-21 (07:05, the top's database after the tree, 8 threads) gave the router 100 and 200
+rounds in place of the default 50. Both ended at the same round with the same 699 tracks and the same
+slack at the end of the stage (-18.1 ps setup, +5.5 ps hold, estimated on the global routes), so the
+number of rounds does not bound it. The flow keeps the default. Detailed routing starts on the
+router's routability check, which the stage requires, and ends with no violation.
