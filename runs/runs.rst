@@ -381,5 +381,16 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - n/a
      - 234.8 x 156.1
      - top_route
+   * - 12-21 09:09
+     - all
+     - 1d277c9, RTL 2862bb9
+     - make signoff on a fresh clone, with the hand-off: three SIGNOFF PASS, own checks pass, GDS identical
+     - +26.5
+     - 0
+     - +10.2
+     - 699
+     - 0
+     - 234.8 x 156.1
+     - top_ir (clean rebuild)
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

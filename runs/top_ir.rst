@@ -104,3 +104,12 @@ and ended with every check passing: synthesis and the layouts of all three level
 (ended 05:39), memory_port (06:00) and the top (06:38) SIGNOFF PASS, each with its record check
 passing against ``runs/signoff.csv``, then the project's own checks with the same figures as above.
 Its three GDS files are byte for byte those of the runs above.
+
+A second clean run, on a fresh clone of commit 1d277c9, added the top's own views and the hand-off
+package. It took 106 minutes and gave the same three SIGNOFF PASS verdicts (lane_slice ended 07:40,
+memory_port 08:09, the top 08:50; the top counts 30 checks, 4 not applicable), the same own-check
+figures and the same GDS, and ``make handoff`` then wrote ``build/handoff`` from commit 1d277c9 with
+no uncommitted change::
+
+    SIGNOFF PASS segment_lsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    handoff: 49 files and MANIFEST in build/handoff, from 1d277c9
