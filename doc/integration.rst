@@ -82,8 +82,8 @@ The constraints drive every input with a BUFx4_ASAP7_75t_R and load every output
 outputs are held to the specification's budgets (L2 read 580 ps, L2 request 530 ps, register-file
 ports 430 ps, micro-op ports 480 ps and AXI4-Lite 750 ps). The timing views have no combinational arc
 from an input to an output. They leave the driving cell out, so the core's own driver is not counted
-twice. Their area is the area of the cells (21,374 um2 for the top), and the abstract gives the
-outline.
+twice. The area they give is that of the standard cells of every level, without the SRAM macros
+(21,374 um2 for the top), and the abstract gives the outline.
 
 Power
 -----
