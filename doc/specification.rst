@@ -464,6 +464,13 @@ lane_slice      19,000 each            2 each
 total           about 109,000          16
 =============== ====================== ==================
 
+The sign-off limits of each level also carry a planned ceiling on cells (``cells``): 38,000 for
+a lane slice, 42,000 for the memory port and 24,000 for the top. These are twice the estimates above,
+because synthesis settings alone move a count by about half, and sign-off bounds the synthesized count
+at 1.5 times the ceiling. They are ceilings, not estimates, so the table above stands as it is. The
+die outline of the table in *Outline at RTL freeze* is also in the limits, as goals on each level's
+area: 36,642 um2 for the top, 3,898 um2 for a lane slice and 12,652 um2 for the memory port.
+
 The parameter that moves size most is QUEUE_DEPTH, the depth of each slice's write-back queue and
 store-data queue. Throughput holds from 8 to 14 entries, and a shallower queue rides out a shorter
 register-file stall. It is set once at the first synthesis, to come nearest 19,000 cells per slice.

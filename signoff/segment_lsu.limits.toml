@@ -82,3 +82,7 @@ max = 64
 [[goal]]
 figure = "bench_seg2_load_interval_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 36642
