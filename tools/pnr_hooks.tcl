@@ -34,3 +34,8 @@ proc repair_routed {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -route_args [list -verbose 0]
 }
+
+# Clock trees evened out again on the present parasitics, judged by skew.
+proc balance_clock_trees {} {
+  repair_clock_tree -judge_by skew
+}
