@@ -35,7 +35,8 @@ set_output_delay {*}$core -min 0 $l2_outputs
 set band_inputs [get_ports {rst_n op_valid op_store op_addr[*] op_vl[*] op_lognf[*] op_eew[*] fill_pop st_valid st_data[*] cfg_read_limit[*]}]
 set band_outputs [get_ports {fill_ready fill_data[*] st_credit st_done ev_l2_stall}]
 set_input_delay {*}$core -max 754.67 $band_inputs
-set_input_delay {*}$core -min 0 $band_inputs
+# Every band input starts at a register of the top, whose clock to output alone is over 30 ps at FF.
+set_input_delay {*}$core -min 20 $band_inputs
 set_output_delay {*}$core -max 834.67 $band_outputs
 set_output_delay {*}$core -min 0 $band_outputs
 

@@ -28,5 +28,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 3150 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+# The band inputs start at registers of the top in shift mode too.
+set_input_delay {*}$core -min 20 [get_ports {rst_n op_valid op_store op_addr[*] op_vl[*] op_lognf[*] op_eew[*] fill_pop st_valid st_data[*] cfg_read_limit[*]}]
 set_output_delay {*}$core -max 3150 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

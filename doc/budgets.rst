@@ -81,10 +81,20 @@ scan enable tree is closed at speed in every partition.
 Hold
 ----
 
-Every ``-min`` delay is 0. The destination partition therefore closes hold on its inputs by itself,
-against its own mean clock arrival, whatever the source's clock to output and the top's wire add. This
-costs a few hold buffers on the band inputs and keeps hold independent of the slice placement, which
-matters because the fast corner is where the partitions' clock arrivals spread most.
+Every ``-min`` delay is 0 except on the memory port's band inputs (``rst_n``, ``op_*``,
+``fill_pop``, ``st_*``, ``cfg_read_limit``), which take 20 ps in both modes. A partition with a
+``-min`` of 0 closes hold on its inputs by itself, against its own mean clock arrival, whatever the
+source's clock to output and the top's wire add. This keeps hold independent of the slice placement,
+which matters because the fast corner is where the partitions' clock arrivals spread most.
+
+Each band input of the memory port starts at a register of the top (the sequencer and the zip
+registers of the exchange), whose clock to output alone is over 30 ps at the fast corner. In the flat
+timing of the assembly at FF, the earliest arrival at these pins, counted from the memory port's mean
+clock arrival, is 33.9 ps (``op_addr``), 35.8 ps on ``cfg_read_limit`` and 42.2 ps on ``st_data``;
+at SS it is 74 ps or more (flat timing of the layouts of commit 168bf4c). With a ``-min`` of 0 the
+port's hold repair put 1,349 delay cells on the ``st_data`` paths alone, and they took the setup
+window of those inputs down to 1.7 ps at SS. The 20 ps budget leaves 13.9 ps of the least arrival
+for the top's clock skew and is checked in the flat timing of every layout (run record *Closure*).
 
 Shift mode
 ----------
@@ -105,6 +115,7 @@ lane_slice      func     all others                    754.67      834.67
 memory_port     func     l2_*                          640         590
 memory_port     func     scan_*                        730         680
 memory_port     func     all others                    754.67      834.67
+memory_port     both     band inputs, minimum          20          \-
 both            shift    every port                    3150        3150
 segment_lsu     func     l2_*                          580         530
 segment_lsu     func     rf_*                          430         430

@@ -42,10 +42,90 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.020, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "op_*"
+modes = ["func"]
+input_ns = [0.020, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fill_pop"
+modes = ["func"]
+input_ns = [0.020, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+input_ns = [0.020, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_read_limit*"
+modes = ["func"]
+input_ns = [0.020, 0.75467]
+output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.75467]
 output_ns = [0.0, 0.83467]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.020, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.020, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fill_pop"
+modes = ["shift"]
+input_ns = [0.020, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+input_ns = [0.020, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_read_limit*"
+modes = ["shift"]
+input_ns = [0.020, 3.150]
+output_ns = [0.0, 3.150]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -56,3 +136,4 @@ input_ns = [0.0, 3.150]
 output_ns = [0.0, 3.150]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
