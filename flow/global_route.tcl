@@ -11,7 +11,16 @@ foreach {layer share} $routing_adjustment {
 global_route -congestion_report_file [file join $results global_route.congestion.rpt] -allow_congestion -verbose
 
 # REPAIR ON ROUTES
+# The tree was balanced on placement estimates. On the global routes the
+# deep branches to the top's gated band registers gain more delay than the
+# shallow ones to the partitions' clock pins, and hold repair would pay for
+# that skew with delay cells in the band.
 estimate_parasitics -global_routing
+if {[info exists balance_tree_on_routes] && $balance_tree_on_routes} {
+  report_clock_arrivals global_route_tree
+  balance_clock_trees
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design

@@ -54,6 +54,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 40
+set balance_tree_on_routes 1      ;# again on the global routes, before repair
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 40.0
 set trunk_layers M6-M7
