@@ -61,9 +61,9 @@
       "+test=random +seed=2",
       "+test=partial",
       "+test=unaligned",
-      "+test=deadlock,mixed_order",
+      "+test=deadlock,mixed_order,row_reuse",
       "+test=ordering",
-      "+test=rf_stall",
+      "+test=rf_stall,done_stall",
       "+test=l2_pressure",
       "+test=counters",
       "+test=reset_core,reset_axi",

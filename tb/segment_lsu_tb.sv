@@ -659,6 +659,49 @@ module segment_lsu_tb;
     axi_expect(STATUS, 32'h4, 32'h7);
   endtask
 
+  // PORT HOLDS
+  // A hold set after a rising edge reaches the ready at the next falling edge, so counting at each
+  // rising edge and releasing at once gives exactly the count asked for.
+  task automatic hold_done_for(longint count);
+    longint stalled;
+    stalled = 0;
+    done_hold = 1'b1;
+    while (stalled < count) begin
+      @(posedge clk);
+      if (uop_done_valid === 1'b1 && !uop_done_ready) begin
+        stalled++;
+      end
+    end
+    done_hold = 1'b0;
+  endtask
+
+  task automatic hold_requests_for(longint count);
+    longint stalled;
+    stalled = 0;
+    l2_request_hold = 1'b1;
+    while (stalled < count) begin
+      @(posedge clk);
+      if (l2_req_valid === 1'b1 && !l2_req_ready) begin
+        stalled++;
+      end
+    end
+    l2_request_hold = 1'b0;
+  endtask
+
+  // Lets exactly count write-back beats through on one lane, then holds it again.
+  task automatic pass_write_beats(int lane, int count);
+    int taken;
+    taken = 0;
+    write_hold[lane] = (count == 0);
+    while (taken < count) begin
+      @(posedge clk);
+      if (rf_wr_valid[lane] === 1'b1 && rf_wr_ready[lane]) begin
+        taken++;
+      end
+      write_hold[lane] = (taken >= count);
+    end
+  endtask
+
   // STIMULUS
   function automatic logic [63:0] random_uop(int store_percent, logic [47:0] region, int region_bytes,
                                              bit odd_cases);
@@ -728,8 +771,10 @@ module segment_lsu_tb;
     $display("FIGURE seg8_load_interval_cycles %0.2f", interval8);
     $display("FIGURE seg2_load_interval_cycles %0.2f", interval2);
     $display("FIGURE cycles %0d", board.cycle - start);
+    // The L2 latency is well inside what the memory port covers, so the staging ports set the rate.
     if (interval8 > 64.0 || interval2 > 8.0) begin
-      $display("NOTE workload: an interval is above its goal (64 and 8 cycles)");
+      board.error($sformatf("workload: load intervals of %0.2f and %0.2f cycles, the staging ports allow 64 and 8",
+                            interval8, interval2));
     end
   endtask
 
@@ -998,7 +1043,8 @@ module segment_lsu_tb;
     drain("write lane 1 stalled", 10000);
     check_idle_status();
     // Lane 3 sends nothing, so no store data can enter the staging store and each other lane
-    // must fill its store-data queue before it holds rf_rd_ready low.
+    // must fill its store-data queue before it holds rf_rd_ready low. The registered ready lets one
+    // beat more into the skid register, and not two.
     read_hold[3] = 1'b1;
     for (int l = 0; l < LANES; l++) begin
       taken_before[l] = store_beats_taken[l];
@@ -1009,9 +1055,9 @@ module segment_lsu_tb;
     for (int l = 0; l < LANES; l++) begin
       taken = int'(store_beats_taken[l] - taken_before[l]);
       $display("rf_stall: lane %0d took %0d store beats with lane 3 held", l, taken);
-      if (l != 3 && taken < QUEUE_DEPTH) begin
-        board.error($sformatf("lane %0d took %0d store beats with lane 3 held, its queue holds %0d", l, taken,
-                              QUEUE_DEPTH));
+      if (l != 3 && (taken < QUEUE_DEPTH || taken > QUEUE_DEPTH + 1)) begin
+        board.error($sformatf("lane %0d took %0d store beats with lane 3 held, its queue holds %0d and the skid one",
+                              l, taken, QUEUE_DEPTH));
       end
     end
     read_hold[3] = 1'b0;
@@ -1031,6 +1077,81 @@ module segment_lsu_tb;
       issue(random_uop(40, 48'hA8_0000, 4096, 1'b0));
     end
     drain("lanes 0 and 2 mostly stalled", 30000);
+  endtask
+
+  // COMPLETION PORT HELD
+  // The port holds the first completions while the younger eight-field loads write back in full, so
+  // every lane hands over up to 64 beats of loads that cannot complete yet. Stores do the same with
+  // their done reports.
+  task automatic test_done_stall();
+    int beats;
+    int lines;
+    string kind;
+    for (int store = 0; store < 2; store++) begin
+      kind = "loads";
+      if (store) begin
+        kind = "stores";
+      end
+      quiet_ports();
+      beats = board.beats_written;
+      lines = board.lines_written;
+      done_hold = 1'b1;
+      for (int i = 0; i < 7; i++) begin
+        issue(full_uop(store, 3, i % 4, 48'hE8_0000 + 48'(store * 8 + i) * 48'h400 + 48'(9 * i), i));
+      end
+      clock(1500);
+      $display("done_stall %s: %0d write-back beats and %0d line writes with the port held", kind,
+               board.beats_written - beats, board.lines_written - lines);
+      done_hold = 1'b0;
+      drain({"completion port held, ", kind}, 5000);
+    end
+  endtask
+
+  // STAGING ROW REUSE
+  // Lane 0 is held, so the eight-field load P takes all QUEUE_DEPTH credits of that lane and waits for
+  // two more. Letting exactly 2 + k beats through then grants the older load A the write-back reads
+  // of its rows 0 to k-1 only. C, allocated after B into A's slot, writes A's final rows with its
+  // first pass (A of eight fields, bank 1) or with its fills (A of four fields, bank 0), and each row
+  // must wait until A has read it. For row 1 of bank 1, C is a store, whose first zip pair writes
+  // rows 0 and 1. One load more before the second round moves A to the other slot.
+  task automatic test_row_reuse();
+    int older_lognf;
+    int younger_lognf;
+    bit younger_store;
+    int first;
+    int last;
+    logic [47:0] base;
+    quiet_ports();
+    cycle_limit += 60000;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        issue(full_uop(0, 1, 0, 48'hF6_0000));
+        drain("row reuse, slot change", 2000);
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        older_lognf = (bank == 1) ? 3 : 2;
+        first = (bank == 1) ? 1 : 0;
+        last = (bank == 1) ? 15 : 7;
+        for (int k = first; k <= last; k++) begin
+          younger_store = (bank == 1 && k == 1);
+          if (bank == 0) begin
+            younger_lognf = 3;
+          end else begin
+            younger_lognf = (k < 4) ? 1 : ((k < 8) ? 2 : 3);
+          end
+          base = 48'hF8_0000 + 48'(round * 32 + bank * 16 + k) * 48'h2000;
+          write_hold[0] = 1'b1;
+          issue(full_uop(0, 3, 0, base));
+          issue(full_uop(0, older_lognf, k % 4, base + 48'h400 + 48'(k)));
+          issue(uop_word(0, 1, 0, 1, base + 48'h800, 1));
+          issue(full_uop(younger_store, younger_lognf, (k + 1) % 4, base + 48'hC00 + 48'(3 * k)));
+          pass_write_beats(0, 2 + k);
+          clock(250);
+          write_hold[0] = 1'b0;
+          drain($sformatf("row reuse round %0d, bank %0d, row %0d", round, bank, k), 3000);
+        end
+      end
+    end
   endtask
 
   // L2 CREDITS, READ LIMIT AND REQUEST BACK-PRESSURE
@@ -1180,6 +1301,27 @@ module segment_lsu_tb;
       board.error($sformatf("STALL_FILL %0d for a load whose lines came after 80 cycles, expected 64 to 100", value));
     end
     check_port_counters("directed stalls");
+    // STALL_DONE to 0000FFFF and STALL_L2_REQ past the carry into the high half
+    clear_counters();
+    quiet_ports();
+    cycle_limit += 140000;
+    issue(uop_word(0, 1, 0, 0, 48'hCE_0000, 5));
+    issue(full_uop(0, 1, 0, 48'hCE_0040, 6));
+    fork
+      hold_done_for(32'h0000_FFFF);
+      hold_requests_for(32'h0001_0001);
+    join
+    drain("stalls across the carry", 2000);
+    axi_expect(STALL_DONE, 32'h0000_FFFF);
+    axi_expect(STALL_L2_REQ, 32'h0001_0001);
+    check_port_counters("stalls across the carry");
+    // a clear while the low half of STALL_DONE is all ones, then one more stall
+    clear_counters();
+    issue(uop_word(0, 1, 0, 0, 48'hCE_0000, 7));
+    hold_done_for(1);
+    drain("one stall after a clear", 2000);
+    axi_expect(STALL_DONE, 32'h1);
+    check_port_counters("one stall after a clear");
   endtask
 
   // REGISTER MAP
@@ -1482,6 +1624,8 @@ module segment_lsu_tb;
         "mixed_order": test_mixed_order();
         "ordering": test_ordering();
         "rf_stall": test_rf_stall();
+        "done_stall": test_done_stall();
+        "row_reuse": test_row_reuse();
         "l2_pressure": test_l2_pressure();
         "counters": begin
           test_register_map();
