@@ -6,6 +6,9 @@ requirements and the plan. Each row is a fault that they showed with a failing c
 plan now carries, and the test or run that covers it. A second reading of the plan added rows 12 to 15, and rows 16 and 17 came from the first global routes
 of the top.
 Test names are the testbench runs (``+test=NAME``) unless a run or a script is named.
+A sign-off fault is a patch that puts the row's failing case back into a copy of the RTL. The faults
+check of the level named with it must see the bench fail on that copy; for a rate, the
+``workload`` run fails when an interval exceeds its target.
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +26,14 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
      - Two hold registers per source slice for unzip (first row, odd half of the second row) and zip
        registers below each destination (evens, second zipped row).
      - ``workload`` and ``random`` (back-to-back loads and stores of every nf and EEW against the
-       reference model)
+       reference model); sign-off fault ``exchange_second_row`` (top)
    * - 2
      - Stream of two-field loads: with one instruction per slot the best schedule is 10 cycles.
      - high
      - Three instruction contexts; the next instruction of a slot fills as soon as its rows are free;
        rows are released one by one.
-     - ``workload``: FIGURE seg2_load_interval_cycles (goal 8) and seg8_load_interval_cycles (goal 64)
+     - ``workload``: FIGURE seg2_load_interval_cycles (goal 8) and seg8_load_interval_cycles (goal 64);
+       sign-off fault ``seg2_two_contexts`` (top)
    * - 3
      - Two-field load based at byte 8: counted from the first line the fill bound holds only if the
        next line follows at once.
@@ -46,13 +50,15 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
      - rst_n also resets the L2 slice's port to the unit: credits start at zero on both sides, the
        unit hands them out after its reset, the L2 slice drops lines in flight.
      - ``reset_core``: rst_n for 16 cycles with lines in flight, then a load in the first cycle
-       after reset; the L2 model checks the contract
+       after reset; the L2 model checks the contract; sign-off fault ``l2_credit_before_reset_end``
+       (memory port)
    * - 5
      - A store to X waits 200 cycles on one lane; a younger load from X reads the old data.
      - high
      - Read requests of a load wait behind an older store's writes to any shared line; loads may pass
        stores with disjoint lines.
-     - ``ordering``: store then load to the same, overlapping and disjoint lines, one lane stalled
+     - ``ordering``: store then load to the same, overlapping and disjoint lines, one lane stalled;
+       sign-off fault ``load_passes_store`` (memory port)
    * - 6
      - A registered ready is still 1 as its logic enters reset, so a beat is accepted and lost; a
        clock gate closed by reset keeps stale registers.
@@ -60,7 +66,8 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
      - Ready, credit and valid registers take their reset one stage ahead of the logic and are
        released after it; clock-gate enables are forced on during reset.
      - ``reset_beats``: a beat on every valid/ready input in every cycle of reset entry and exit, for
-       each reset alone; the four-state check (no control output unknown after reset)
+       each reset alone; the four-state check (no control output unknown after reset); sign-off
+       fault ``ready_late_in_reset`` (lane slice)
    * - 7
      - A local axi_aclk tree breaks the skew window; counters on axi_aclk miss one-cycle stalls.
      - medium
@@ -103,28 +110,32 @@ Test names are the testbench runs (``+test=NAME``) unless a run or a script is n
      - Reservation rule: a younger context writes a bank of its slot only after the older context in
        that slot has been granted all its writes to that bank.
      - ``random`` (mixes of eight-, four- and two-field loads back to back) and ``deadlock``
-       (the directed A, B, C case)
+       (the directed A, B, C case); sign-off fault ``deadlock_no_reservation`` (top)
    * - 13
      - A two-field load B overtakes an eight-field load A on write-back; the register file, which
        follows micro-op order, writes B's data into A's registers.
      - high
      - Write-backs and store data in micro-op order, rows 0 to 2nf-1 within each instruction; the
        sequencer enforces it.
-     - ``random`` and ``mixed_order`` (an eight-field load followed by a two-field load)
+     - ``random`` and ``mixed_order`` (an eight-field load followed by a two-field load);
+       sign-off fault ``writeback_order`` (top), which ``partial`` and ``random`` catch through the
+       strobes and ``mixed_order`` does not
    * - 14
      - After rst_n in mid-store the register file still holds valid with old beats, which the next
        store takes as its own.
      - high
      - rst_n also resets the register file's and the micro-op issuer's ports to the unit; unfinished
        transfers are discarded on both sides.
-     - ``reset_core`` (the register-file models restart with rst_n and check that no old beat is taken)
+     - ``reset_core`` (the register-file models restart with rst_n and check that no old beat is taken);
+       sign-off fault ``store_data_kept_over_reset`` (lane slice)
    * - 15
      - A two-field load with vl = 5 fills only two of four rows and writes full beats, overwriting
        live elements.
      - medium
      - Only the lines that vl covers are requested, the other rows are marked filled, and each
        write-back beat carries a 16-bit strobe derived from vl.
-     - ``partial`` (partial vl at every nf and EEW, unaligned bases)
+     - ``partial`` (partial vl at every nf and EEW, unaligned bases); sign-off fault
+       ``partial_full_strobe`` (top)
    * - 16
      - Global route of the top: about 475 wires cross every cut of the band against about 475
        horizontal tracks, because each destination's write-bus mux takes every source bus as an

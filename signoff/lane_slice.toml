@@ -56,3 +56,12 @@ input_ns = [0.0, 3.150]
 output_ns = [0.0, 3.150]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/faults/ready_late_in_reset.patch"
+fails = "bench:run/test=reset_beats,reset_only"
+
+[[fault]]
+patch = "tests/cases/faults/store_data_kept_over_reset.patch"
+fails = "bench:run/test=reset_core,reset_axi"

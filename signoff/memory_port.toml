@@ -137,3 +137,11 @@ output_ns = [0.0, 3.150]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# FAULTS
+[[fault]]
+patch = "tests/cases/faults/l2_credit_before_reset_end.patch"
+fails = "bench:run/test=reset_core,reset_axi"
+
+[[fault]]
+patch = "tests/cases/faults/load_passes_store.patch"
+fails = "bench:run/test=ordering"

@@ -47,3 +47,24 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "ax
   "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]",
   "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "the registers are word-aligned 32-bit words, and only CTRL[1:0] and L2_READ_LIMIT[6:0] are writable, both in byte 0, so the two low address bits, write data above bit 6 and strobes 1 to 3 are not read"
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/faults/exchange_second_row.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/seg2_two_contexts.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/deadlock_no_reservation.patch"
+fails = "bench:run/test=deadlock,mixed_order,row_reuse"
+
+[[fault]]
+patch = "tests/cases/faults/writeback_order.patch"
+fails = "bench:run/test=partial"
+
+[[fault]]
+patch = "tests/cases/faults/partial_full_strobe.patch"
+fails = "bench:run/test=partial"
