@@ -167,8 +167,9 @@ signoff-slack:
 	signoff run signoff/$(LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(LEVEL).slack
 
 # RECORD=1 renews runs/signoff.csv from a passing run, after a change that moves its figures.
+# RELEASE=1 applies the release bars, under which nothing may stay open.
 signoff-full:
-	signoff run signoff/$(LEVEL).toml $(if $(RECORD),--record) --out $(BUILD)/signoff/$(LEVEL).full
+	signoff run signoff/$(LEVEL).toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(BUILD)/signoff/$(LEVEL).full
 
 .PHONY: $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level))
 $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level)):
