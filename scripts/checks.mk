@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-# make scan-shift | flat-timing | slice-budgets | targets | checks | checks-cases
+# make scan-shift | flat-timing | slice-budgets | targets | xcheck | checks | checks-cases
 # Results go to build/checks/. Each script prints a PASS or FAIL line per item and fails on any FAIL.
 
 CHECKS_BUILD := build/checks
@@ -49,6 +49,12 @@ slice-budgets:
 targets:
 	python3 scripts/targets.py
 
+# FOUR-STATE RESET CHECK
+# The RTL from unknown register states: no control output may stay unknown once the resets have acted.
+.PHONY: xcheck
+xcheck:
+	sh scripts/xcheck.sh
+
 # ALL CHECKS
 # Every check runs, whatever the others gave; the flat sessions go four at a time, one thread each.
 .PHONY: checks
@@ -58,6 +64,7 @@ checks:
 	$(MAKE) --no-print-directory -k -j4 flat-timing || failed=1; \
 	$(MAKE) --no-print-directory slice-budgets || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
 	test $$failed -eq 0
 
 # BAD INPUTS
@@ -81,5 +88,8 @@ checks-cases:
 	$(call expect_fail,python3 scripts/targets.py --flat tests/cases/targets/flat \
 	  $(foreach level,$(CHECK_LEVELS),--def $(level)=tests/cases/targets/$(level).def) \
 	  $(foreach level,lane_slice memory_port,--synth $(level)=tests/cases/targets/$(level)_synth.v),targets,FAIL targets outline); \
+	rm -rf $(CHECKS_BUILD)/cases/xcheck; mkdir -p $(CHECKS_BUILD)/cases/xcheck; cp -r rtl $(CHECKS_BUILD)/cases/xcheck/; \
+	patch -s -d $(CHECKS_BUILD)/cases/xcheck -p1 < tests/cases/faults/ready_late_in_reset.patch; \
+	$(call expect_fail,sh scripts/xcheck.sh $(CHECKS_BUILD)/cases/xcheck/rtl,xcheck,rf_rd0_ready=x); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	test $$failed -eq 0
