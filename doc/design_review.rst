@@ -161,5 +161,7 @@ check of the level named with it must see the bench fail on that copy; for a rat
        obstructions reach past its edge, so that the top enters every partition pin from the band.
        The grant registers are placed by timing, near the sequencer. Rows 2.16 um deep along the
        north and south edges hold the buffers of the register-file and L2 ports.
-     - Global route of the top (585 overflows, within what detailed routing closes) and detailed
-       route with no violation; whole sign-off run of the top (run record *The top routes*)
+     - Global route of the top (348 tracks of overflow against the adjusted capacity, with the
+       tree rebalanced on the global routes, run record *Closure*; no edge short of real tracks) and
+       detailed route with no violation; whole sign-off run of the top (run records *The top routes*
+       and *Closure*)

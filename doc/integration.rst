@@ -58,9 +58,9 @@ Clocks
 south edge. ``axi_aclk`` must be the core's divide-by-two of ``clk`` with rising edges aligned, because
 the crossings between the two clocks are timed as synchronous paths and have no synchronizer.
 
-The clock trees inside the block give an insertion delay of 432.1 ps at SS and 265.6 ps at FF from the
-clock pins to the registers, with 50.3 ps and 38.6 ps of skew over both clocks (flat timing of the
-layouts of commit 168bf4c). The core's spine should deliver ``clk`` early by that delay, so that the
+The clock trees inside the block give an insertion delay of 432.8 ps at SS and 257.9 ps at FF from the
+clock pins to the registers, with 61.3 ps and 36.8 ps of skew over both clocks (flat timing of the
+layouts of commit 03c5da0). The core's spine should deliver ``clk`` early by that delay, so that the
 registers line up with those of the core's other units. The timing views count from the clock pins,
 so their arcs include the insertion delay. The port budgets of the specification count from the mean
 clock arrival at the registers, as the constraints do.
@@ -83,7 +83,7 @@ outputs are held to the specification's budgets (L2 read 580 ps, L2 request 530 
 ports 430 ps, micro-op ports 480 ps and AXI4-Lite 750 ps). The timing views have no combinational arc
 from an input to an output. They leave the driving cell out, so the core's own driver is not counted
 twice. The area they give is that of the standard cells of every level, without the SRAM macros
-(21,374 um2 for the top), and the abstract gives the outline.
+(21,127 um2 for the top), and the abstract gives the outline.
 
 Power
 -----
@@ -95,12 +95,12 @@ and a block fed from fewer points will drop more than it shows.
 =========================== ===================== ============================ =========
 level                       limit                 static drop (VDD, VSS)       run
 =========================== ===================== ============================ =========
-top grid                    2 %                   1.52 %, 0.79 %               12-21 05:23
-memory port                 1 %                   0.79 %, 0.84 %               12-21 04:46
-lane slice                  1 %                   0.80 %, 0.74 %               12-21 04:24
+top grid                    2 %                   1.52 %, 0.79 %               12-21 12:47
+memory port                 1 %                   0.79 %, 0.74 %               12-21 11:59
+lane slice                  1 %                   0.80 %, 0.74 %               12-21 11:27
 =========================== ===================== ============================ =========
 
-The drop rests on the workload run's power (172.8 mW at TT, at the 937.5 MHz clock) with every SRAM
+The drop rests on the workload run's power (172.4 mW at TT, at the 937.5 MHz clock) with every SRAM
 macro counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
 
 Scan and test
@@ -126,5 +126,8 @@ the final netlists counts these stages and checks every bit at the end of each c
 Open points
 -----------
 
-The README lists what is still open. For the integration the ones that matter are the memory port's
-setup margin of 1.7 ps at sign-off and the least slice-budget spare of 4.8 ps, both at SS.
+The README lists what is still open. For the integration the one that matters is the overflow left
+at the end of the top's global routing (348 tracks in the band, against the adjusted capacity). The
+block's detailed routing is clean, so it does not reach the core, but an ECO inside the band has
+little room. The least setup margin at sign-off is 13.6 ps, in the memory port, and the least
+slice-budget spare is 26.2 ps, both at SS.

@@ -392,5 +392,49 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - top_ir (clean rebuild)
+   * - 12-21 (before the whole runs)
+     - segment_lsu
+     - e9ab17f, RTL 2862bb9
+     - global route, tree rebalanced on the global routes (adopted; eleven other attempts in the record)
+     - -22.4
+     - n/a
+     - +5.7
+     - 348
+     - n/a
+     - 234.8 x 156.1
+     - closure
+   * - 12-21 11:27
+     - lane_slice
+     - 03c5da0, RTL 2862bb9
+     - whole sign-off: SIGNOFF PASS
+     - +37.0
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 46.9 x 83.2
+     - closure
+   * - 12-21 11:59
+     - memory_port
+     - 03c5da0, RTL 2862bb9
+     - whole sign-off with the 20 ps band-input hold budget: SIGNOFF PASS
+     - +13.6
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 223.1 x 56.7
+     - closure
+   * - 12-21 12:47
+     - segment_lsu
+     - 03c5da0, RTL 2862bb9
+     - whole sign-off: SIGNOFF PASS; make checks pass
+     - +21.9
+     - 0
+     - +8.1
+     - 348
+     - 0
+     - 234.8 x 156.1
+     - closure
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

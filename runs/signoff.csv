@@ -17,30 +17,30 @@ lane_slice,wire_length_um,77556.5
 memory_port,bench_cycles,2129
 memory_port,bench_seg2_load_interval_cycles,8
 memory_port,bench_seg8_load_interval_cycles,64
-memory_port,cell_area_um2,5298.58
+memory_port,cell_area_um2,5120.47
 memory_port,core_area_um2,12651.4
 memory_port,die_area_um2,12651.4
 memory_port,excepted_endpoints,0
 memory_port,exceptions,1
-memory_port,hold_slack_ns,0.008767
+memory_port,hold_slack_ns,0.009272
 memory_port,period_ns,1.06667
-memory_port,power_mw,81.5417
-memory_port,setup_slack_ns,0.001712
+memory_port,power_mw,81.5281
+memory_port,setup_slack_ns,0.013644
 memory_port,synth_cells,23839
 memory_port,timed_endpoints,43556
-memory_port,wire_length_um,310542
+memory_port,wire_length_um,312257
 segment_lsu,bench_cycles,2129
 segment_lsu,bench_seg2_load_interval_cycles,8
 segment_lsu,bench_seg8_load_interval_cycles,64
-segment_lsu,cell_area_um2,3312.49
+segment_lsu,cell_area_um2,3244.04
 segment_lsu,core_area_um2,36514.9
 segment_lsu,die_area_um2,36641.6
 segment_lsu,excepted_endpoints,0
 segment_lsu,exceptions,1
-segment_lsu,hold_slack_ns,0.010183
+segment_lsu,hold_slack_ns,0.008122
 segment_lsu,period_ns,1.06667
-segment_lsu,power_mw,172.829
-segment_lsu,setup_slack_ns,0.026515
+segment_lsu,power_mw,172.426
+segment_lsu,setup_slack_ns,0.021944
 segment_lsu,synth_cells,16140
 segment_lsu,timed_endpoints,31376
-segment_lsu,wire_length_um,227750
+segment_lsu,wire_length_um,217572
