@@ -59,11 +59,11 @@ south edge. ``axi_aclk`` must be the core's divide-by-two of ``clk`` with rising
 the crossings between the two clocks are timed as synchronous paths and have no synchronizer.
 
 The clock trees inside the block give an insertion delay of 432.8 ps at SS and 257.9 ps at FF from the
-clock pins to the registers, with 61.3 ps and 36.8 ps of skew over both clocks (flat timing of the
-layouts of commit 03c5da0). The core's spine should deliver ``clk`` early by that delay, so that the
-registers line up with those of the core's other units. The timing views count from the clock pins,
-so their arcs include the insertion delay. The port budgets of the specification count from the mean
-clock arrival at the registers, as the constraints do.
+clock pins to the registers, with 61.3 ps and 36.8 ps of skew over both clocks (flat timing in the
+release run of release 1.0, commit 17121e2). The core's spine should deliver ``clk`` early by that
+delay, so that the registers line up with those of the core's other units. The timing views count from
+the clock pins, so their arcs include the insertion delay. The port budgets of the specification count
+from the mean clock arrival at the registers, as the constraints do.
 
 Resets and neighbours
 ---------------------
@@ -95,9 +95,9 @@ and a block fed from fewer points will drop more than it shows.
 =========================== ===================== ============================ =========
 level                       limit                 static drop (VDD, VSS)       run
 =========================== ===================== ============================ =========
-top grid                    2 %                   1.52 %, 0.79 %               12-21 12:47
-memory port                 1 %                   0.79 %, 0.74 %               12-21 11:59
-lane slice                  1 %                   0.80 %, 0.74 %               12-21 11:27
+top grid                    2 %                   1.52 %, 0.79 %               12-21 14:38
+memory port                 1 %                   0.79 %, 0.74 %               12-21 13:59
+lane slice                  1 %                   0.80 %, 0.74 %               12-21 13:36
 =========================== ===================== ============================ =========
 
 The drop rests on the workload run's power (172.4 mW at TT, at the 937.5 MHz clock) with every SRAM

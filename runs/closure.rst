@@ -125,6 +125,30 @@ setup / hold in the flow's final report  not recorded    +14.3 / +8.7 ps
 setup / hold at sign-off                 +26.5 / +10.2 ps   +21.9 / +8.1 ps
 ======================================== ================== ======================================
 
+Nets on the crowded edges of the adopted layout. The global route writes its congestion report at
+the end of its first pass (223 tracks of overflow, before the repair on routes; the repair's buffers
+and delay cells then add 125). Its 280 crowded edges carry 1,680 nets, which we sorted by their
+driver in the final netlist (scratch script, not kept):
+
+================================================ ====== ==================
+driver                                           nets   edges crossed
+================================================ ====== ==================
+setup repair buffers (placement and tree stages) 275    726
+exchange trunks (``u_exchange.east_*``,          241    613
+``west_*``)
+slice ``out_data`` pins                          198    550
+top logic cells (inverters, AO and OA gates)     458    827
+top registers (band cells, grant registers)      179    291
+memory-port ``fill_data`` pins                   150    284
+hold delay cells                                 119    211
+clock tree leaves and clock gates                57     151
+scan out pins and a top port                     3      8
+================================================ ====== ==================
+
+Nearly all of it is the exchange's own data path: the slices' and the memory port's outputs, the
+trunks and the band registers between them, and the buffers that keep those long nets within their
+cycle. The clock nets and the hold delay cells are a tenth of the nets there.
+
 What limits it. The remaining 348 tracks lie in the same part of the band. The band's own wiring
 (the exchange's source buses, hold, zip and store registers, the trunks' repeaters) fills it to
 about the adjusted capacity before any delay cell is added, and the 11.88 um band is at the
