@@ -172,9 +172,9 @@ We found no RTL bug.
 Not checked
 -----------
 
-- Gate-level simulation was not run. The counters run now simulates 73 us, and on the memory port's
-  final netlist the last whole run simulated about 2.6 us a second, so that run may take about 30 s
-  for each start there.
+- Gate-level simulation was not run with these mutants. The sign-off's gate-level simulation of the
+  new testbench ran later in every level's whole run of the closure and passed (24 items at each
+  level).
 - The lock check failed in every run above on the three limits files: the runs were made in a
   scratch clone whose locked copies were older than the committed limits' area goals. The testbench
   changes do not touch them, and the whole runs of the closure pass the lock check (run record
