@@ -165,3 +165,59 @@ check of the level named with it must see the bench fail on that copy; for a rat
        tree rebalanced on the global routes, run record *Closure*; no edge short of real tracks) and
        detailed route with no violation; whole sign-off run of the top (run records *The top routes*
        and *Closure*)
+
+Release 1.1
+-----------
+
+The change of release 1.1 (saturating, writable stall counters, made as a functional ECO) was worked
+through the same kinds of case before its patch was written: ordinary operation, requests that meet,
+resets of each domain alone, and timing across the two clocks. Each row is a failing case of the
+change as first drawn and the fix that the patch carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The write select comes from axi_aclk and is held for two clk edges. A counter that took the
+       write at the first edge alone would need to know the phase of axi_aclk; one that added its
+       event to the written value would break a byte-lane write.
+     - low
+     - The write wins at both edges, and the events of those two clk cycles are not counted
+       (*Stevensite-LSU interface*, section *Stall counters*).
+     - ``counter_writes`` (a write and an event of the same counter in one cycle); sign-off of the
+       ECO'd top (setup and hold of the new axi_aclk to clk paths)
+   * - R2
+     - A write with no strobe bit set would still hold the counter for two clk cycles and lose its
+       events, for no change of value.
+     - low
+     - The select rises only when at least one strobe bit is set.
+     - ``counter_writes`` (a write with no strobe)
+   * - R3
+     - Saturation judged on all 32 bits puts a 32-input AND in front of every step of a counter that
+       counts at 937.5 MHz.
+     - medium
+     - The low half's registered all-ones flag, which the split counter already has, with a 16-input
+       AND of the high half. A write sets the flag from the written low half.
+     - ``counter_writes`` (writes near the top, then events past it); sign-off setup of the ECO'd top
+   * - R4
+     - The 34 new flops must shift like the others, and a chain that took them in the middle would
+       reorder release 1.0's chain.
+     - medium
+     - They join the top's axi_aclk chain ahead of ``scan_out[11]``, which grows from 74 to 108
+       flops, each on a leaf of the axi_aclk tree at ``u_config``.
+     - Scan shift through every chain of the ECO'd top (``make checks``); sign-off ``frozen``
+       (clock tree, with the new flops listed)
+   * - R5
+     - A write in flight when a reset of one domain alone arrives: the counter may take it, lose it
+       or take half of it.
+     - medium
+     - The write pulse is reset with the AXI interface, and the counters' reset wins over a write.
+       The outcome of each case is stated (*Stevensite-LSU interface*, section *Stall counters*).
+     - ``counter_writes`` (a reset of each domain alone in mid-write, and a write in the first AXI
+       cycle after each reset ends)

@@ -148,9 +148,14 @@ Register map
 ------------
 
 u_config, 32-bit registers on axi_aclk. Address bits 1:0 are ignored. Unmapped offsets (0x0C, 0x28 and
-above) answer SLVERR and read 0. Writes to read-only registers are ignored and answer OKAY. The
-writable fields all lie in byte 0, so a write takes effect only when ``axi_wstrb[0]`` is set. Read data
-follows the address handshake by one axi_aclk cycle, and one read and one write may be outstanding.
+above) answer SLVERR and read 0. Writes to read-only registers are ignored and answer OKAY. The fields
+of CTRL and L2_READ_LIMIT lie in byte 0, so a write to them takes effect only when ``axi_wstrb[0]`` is
+set. Read data follows the address handshake by one axi_aclk cycle, and one read and one write may be
+outstanding.
+
+The stall counters changed in release 1.1 (the ECO of the run record *Release 1.1*). In release 1.0
+they are read-only and wrap from 0xFFFFFFFF to 0. In release 1.1 they saturate and can be written.
+The table gives release 1.1, and the access column gives release 1.0 in parentheses.
 
 ========= =============== ====== ======== ====================================================
 offset    name            access reset    description
@@ -163,19 +168,73 @@ offset    name            access reset    description
 0x08      STATUS          RO     0x4      bits 1:0, instruction contexts in use (a context is
                                           held from allocation until its last staging read
                                           is granted). Bit 2: the unit is idle
-0x10      STALL_ISSUE     RO     0        cycles with uop_issue_valid and not uop_issue_ready
-0x14      STALL_DONE      RO     0        cycles with uop_done_valid and not uop_done_ready
-0x18      STALL_L2_REQ    RO     0        cycles with l2_req_valid and not l2_req_ready
-0x1C      STALL_FILL      RO     0        cycles in which the oldest load that still fills
+0x10      STALL_ISSUE     RW(RO) 0        cycles with uop_issue_valid and not uop_issue_ready
+0x14      STALL_DONE      RW(RO) 0        cycles with uop_done_valid and not uop_done_ready
+0x18      STALL_L2_REQ    RW(RO) 0        cycles with l2_req_valid and not l2_req_ready
+0x1C      STALL_FILL      RW(RO) 0        cycles in which the oldest load that still fills
                                           waits for a line-buffer row
-0x20      STALL_RF_WR     RO     0        cycles with rf_wrN_valid and not rf_wrN_ready on
+0x20      STALL_RF_WR     RW(RO) 0        cycles with rf_wrN_valid and not rf_wrN_ready on
                                           some lane
-0x24      STALL_RF_RD     RO     0        cycles in which the oldest store that still takes
+0x24      STALL_RF_RD     RW(RO) 0        cycles in which the oldest store that still takes
                                           data waits for a beat on some lane
 ========= =============== ====== ======== ====================================================
 
-The stall counters are 32 bits wide, count clk cycles, wrap, and are reset by ``rst_n``. A read returns
-the counter's value at one clk edge.
+Stall counters
+--------------
+
+The stall counters are 32 bits wide, count clk cycles in which their event is seen and CTRL bit 0 is
+1, and are reset by ``rst_n``. The events are registered first, so a stall seen at the ports in the clk
+cycle that ends at edge k is counted at edge k + 1. A read returns the counter's value after the clk
+edge that lies midway between the address handshake and the edge at which RVALID rises.
+
+In release 1.1 a counter that reaches 0xFFFFFFFF stays there until it is written or cleared. A write
+to a STALL register sets the bytes of that counter whose ``axi_wstrb`` bits are 1 to the bytes of
+``axi_wdata``, keeps the other bytes, and answers OKAY. A write with no strobe bit set changes
+nothing. Let h be the axi_aclk edge of the later of the write's two handshakes (AW and W). BVALID
+rises at edge h + 1, and the counter takes the written bytes at both clk edges that follow, c (midway
+between h + 1 and h + 2) and c + 1 (at h + 2). The stalls that those two edges would have counted,
+those seen at the ports in the clk cycles that end at c - 1 and c, are lost, and counting goes on
+from edge c + 2 with the stall of the cycle that ends at c + 1. A counter written to 0xFFFFFFFF is
+saturated at once.
+
+Requests that meet on a stall counter have these outcomes (release 1.1):
+
+=========================================== ==================================================
+case                                        outcome
+=========================================== ==================================================
+a write and a stall event of the same       the write wins: the counter holds the written
+counter in one clk cycle                    value, and the stalls that edges c and c + 1
+                                            would have counted are lost
+a write and CTRL's clear                    they never meet, because one write is served at a
+                                            time and each takes effect in the axi_aclk cycle
+                                            after its own handshake. They act in the order of
+                                            the writes: a clear after a counter write reads
+                                            0, a counter write after a clear reads the value
+                                            written
+a write while counting is disabled          the counter takes the written bytes and keeps them
+                                            until counting is enabled again
+a read and a write of the same counter      a read whose address handshake is at edge h + 1 or
+                                            later returns the written value (or a later count
+                                            of it). One at edge h or earlier returns the value
+                                            before the write
+a write while ``rst_n`` is asserted         the write answers OKAY. The counter is reset at
+                                            every clk edge from e + 2 to f + 1, where e and f
+                                            are the clk edges at which ``rst_n`` is first
+                                            sampled low and high, and the reset wins over the
+                                            write. A write whose two clk edges both lie in that
+                                            range is lost, and one whose later edge lies
+                                            after it sets the counter
+a write while ``axi_aresetn`` is asserted   let e be the axi_aclk edge at which
+                                            ``axi_aresetn`` is first sampled low. A write whose
+                                            later handshake is at edge e - 1 or earlier sets
+                                            the counter, even if its response is lost. A write
+                                            whose later handshake is at edge e, or that has
+                                            not had both handshakes, is dropped. The counters
+                                            themselves are not reset by ``axi_aresetn``
+=========================================== ==================================================
+
+A counter write is an ordinary transfer in the first cycle in which the AXI port accepts one after
+``axi_aresetn`` (edge f + 2), and in any cycle after the core's reset has ended.
 
 Resets
 ------
