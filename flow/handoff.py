@@ -27,26 +27,36 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--reports", help="folder of the whole sign-off runs; default BUILD/signoff")
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--top-layout", help="results folder of the top's layout; default BUILD/segment_lsu")
+    parser.add_argument("--top-run", default="segment_lsu", help="name of the top's whole sign-off run")
     arguments = parser.parse_args()
     build = pathlib.Path(arguments.build)
     reports = pathlib.Path(arguments.reports or build / "signoff")
     out = pathlib.Path(arguments.out)
 
+    # Each level's layout folder and sign-off run; an ECO'd top has its own of both.
+    layouts = {level: build / level for level in LEVELS}
+    runs = {level: level for level in LEVELS}
+    if arguments.top_layout:
+        layouts["segment_lsu"] = pathlib.Path(arguments.top_layout)
+    runs["segment_lsu"] = arguments.top_run
+
     # SIGN-OFF RUNS
     # Each level's reports must come from the run that read the GDS handed off.
     summary = []
     for level in LEVELS:
-        report_path = reports / f"{level}.full" / "report.json"
+        report_path = reports / f"{runs[level]}.full" / "report.json"
         if not report_path.is_file():
             print(f"FAIL handoff: {report_path} is missing", file=sys.stderr)
             return 1
         report = json.loads(report_path.read_text())
-        gds = f"build/{level}/final/{level}.gds"
+        gds = f"build/{layouts[level].relative_to(build)}/final/{level}.gds"
         recorded = report.get("inputs", {}).get(gds)
-        if recorded != sha256(build / level / "final" / f"{level}.gds"):
+        if recorded != sha256(layouts[level] / "final" / f"{level}.gds"):
             print(f"FAIL handoff: the sign-off run of {level} did not read this {gds}", file=sys.stderr)
             return 1
-        summary.append(f"{level}: sign-off verdict {report['verdict']} (signoff {report['version']})")
+        summary.append(f"{level}: sign-off verdict {report['verdict']} (signoff {report['version']}, run {runs[level]}, "
+                       f"layout {layouts[level].relative_to(build)})")
         for item in report["checks"]["ir"]["items"]:
             summary.append(f"  ir {item['name']}: {item['status']}, {item['text']}")
         for note in report["checks"]["ir"].get("notes", []):
@@ -55,8 +65,8 @@ def main():
     # FILES
     copies = []
     for level in LEVELS:
-        final = build / level / "final"
-        views = build / level / "views"
+        final = layouts[level] / "final"
+        views = layouts[level] / "views"
         copies += [
             (final / f"{level}.gds", f"gds/{level}.gds"),
             (final / f"{level}.v", f"netlist/{level}.v"),
@@ -66,7 +76,7 @@ def main():
         copies += [(views / f"{level}_{corner}.lib", f"lib/{level}_{corner}.lib") for corner in CORNERS]
         copies += [(pathlib.Path("constraints") / f"{level}.{mode}.sdc", f"sdc/{level}.{mode}.sdc")
                    for mode in ("func", "shift")]
-        ir = reports / f"{level}.full" / "ir"
+        ir = reports / f"{runs[level]}.full" / "ir"
         copies += [(ir / f"{net}.voltage.csv", f"ir/{level}.{net}.voltage.csv") for net in ("VDD", "VSS")]
     copies.append((pathlib.Path("doc") / "budgets.rst", "budgets/budgets.rst"))
     flat = build / "checks" / "flat"
@@ -84,7 +94,7 @@ def main():
 
     # The flat timing sessions read the final netlists and parasitics, so
     # their reports must be younger than these.
-    newest = max((build / level / "final" / f"{level}.{kind}").stat().st_mtime
+    newest = max((layouts[level] / "final" / f"{level}.{kind}").stat().st_mtime
                  for level in LEVELS for kind in ("v", "spef"))
     stale = [str(source) for source, _ in copies if source.is_relative_to(flat) and source.stat().st_mtime < newest]
     if stale:

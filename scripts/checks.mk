@@ -6,23 +6,33 @@ CHECKS_BUILD := build/checks
 STA_RUN ?= sta -no_init -exit
 CHECK_LEVELS := lane_slice memory_port segment_lsu
 
+# The top's layout and sources that the checks read: release 1.0's top by default, or another
+# results folder of the top (an ECO) with its own RTL and bench.
+TOP_LAYOUT ?= build/segment_lsu
+XCHECK_RTL ?= rtl
+XCHECK_TB ?= tb
+
 # SCAN SHIFT
 # The final netlists, with the hold buffers that routing repairs put on the chains. The top's chains
 # run through the partitions' netlists.
 SCAN_NETLIST_lane_slice ?= build/lane_slice/final/lane_slice.v
 SCAN_NETLIST_memory_port ?= build/memory_port/final/memory_port.v
-SCAN_NETLIST_segment_lsu ?= build/segment_lsu/final/segment_lsu.v
+SCAN_NETLIST_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.v
 SCAN_PARTS_segment_lsu = $(SCAN_NETLIST_lane_slice) $(SCAN_NETLIST_memory_port)
+SCAN_CHAINS_segment_lsu ?= $(TOP_LAYOUT)/scan_chains.rpt
 
 .PHONY: scan-shift $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
 scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
 
 $(foreach level,$(CHECK_LEVELS),scan-shift-$(level)):
 	python3 scripts/scan_shift.py $(patsubst scan-shift-%,%,$@) \
-	  $(SCAN_NETLIST_$(patsubst scan-shift-%,%,$@)) $(SCAN_PARTS_$(patsubst scan-shift-%,%,$@))
+	  $(SCAN_NETLIST_$(patsubst scan-shift-%,%,$@)) $(SCAN_PARTS_$(patsubst scan-shift-%,%,$@)) \
+	  $(if $(SCAN_CHAINS_$(patsubst scan-shift-%,%,$@)),--chains $(SCAN_CHAINS_$(patsubst scan-shift-%,%,$@)))
 
 # FLAT TIMING
 # Each level's final netlist and parasitics; one mode and corner a session.
+FLAT_NETLIST_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.v
+FLAT_SPEF_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.spef
 $(foreach level,$(CHECK_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
 $(foreach level,$(CHECK_LEVELS),$(eval FLAT_SPEF_$(level) ?= build/$(level)/final/$(level).spef))
 flat_inputs = $(foreach level,$(CHECK_LEVELS),NETLIST_$(level)=$(FLAT_NETLIST_$(level)) SPEF_$(level)=$(FLAT_SPEF_$(level)))
@@ -47,13 +57,13 @@ slice-budgets:
 
 # Clock figures come from the functional flat sessions at both corners.
 targets:
-	python3 scripts/targets.py
+	python3 scripts/targets.py --def segment_lsu=$(TOP_LAYOUT)/final/segment_lsu.def --synth segment_lsu=$(TOP_LAYOUT)/synth/synth.v
 
 # FOUR-STATE RESET CHECK
 # The RTL from unknown register states: no control output may stay unknown once the resets have acted.
 .PHONY: xcheck
 xcheck:
-	sh scripts/xcheck.sh
+	sh scripts/xcheck.sh $(XCHECK_RTL) $(XCHECK_TB)
 
 # ALL CHECKS
 # Every check runs, whatever the others gave; the flat sessions go four at a time, one thread each.
@@ -92,4 +102,7 @@ checks-cases:
 	patch -s -d $(CHECKS_BUILD)/cases/xcheck -p1 < tests/cases/faults/ready_late_in_reset.patch; \
 	$(call expect_fail,sh scripts/xcheck.sh $(CHECKS_BUILD)/cases/xcheck/rtl,xcheck,rf_rd0_ready=x); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
+	$(call expect_fail,python3 flow/release_gds.py --release 1.0 --record tests/cases/release_gds/wrong_top.sha256,release_gds,FAIL release_gds 1.0 segment_lsu); \
+	$(call expect_fail,$(MAKE) --no-print-directory eco-equivalence ECO_EQUIVALENCE_NETLIST=build/segment_lsu/final/segment_lsu.v \
+	  ECO_EQUIVALENCE_DIR=$(CHECKS_BUILD)/cases/eco_equivalence,eco_equivalence,Verdict: NOT-EQUIVALENT); \
 	test $$failed -eq 0
