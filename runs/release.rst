@@ -1,7 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 17121e2, tagged ``v1.0``. It holds the RTL of commit 2862bb9, the flow of the
+Release 1.0 is commit 17121e2. A tag ``v1.0`` was set on it in the working repository, but it did not
+travel with the branch, and a clone of main does not show it, so the release is named by its commit.
+It holds the RTL of commit 2862bb9, the flow of the
 closure (run record *Closure*) and the sign-off faults of the design review. The release run was made
 from a fresh clone of that commit with an empty build folder::
 
@@ -81,6 +83,16 @@ Hand-off
 The MANIFEST opens with ``source commit 17121e2`` and each level's verdict (PASS, signoff 1.6d) and
 IR figures, followed by the SHA-256 of every file. The package is the one that the integration
 notes describe.
+
+The GDS of every level has the SHA-256 that ``runs/gds.sha256`` records for release 1.0, and ``make
+release-gds`` holds a new build to them::
+
+    lane_slice   ee3cd9ecfd95853ca4ff52eed3e93327b588779a694aaed8ce4f2e377e8c929a
+    memory_port  7dbc7a7fda53f3e17d00d630db90120e32bebcfbeabb7e77f97745dda7b052f9
+    segment_lsu  b5d55436a01d242e5013e15a6c9a0b28446dcbee226d7e9e96a8b349cf41dc86
+
+The closure build and a clean ``make signoff RELEASE=1`` of commit b33b5a6 on a second machine (58
+minutes, every figure of the targets table the same) gave the same three checksums.
 
 CI on a fresh clone of the same commit (``.ci/run`` with an empty HOME) ended ``10 passed, 0 failed``
 in 6 minutes 37 seconds.

@@ -438,7 +438,7 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - closure
    * - 12-21 14:51
      - all
-     - 17121e2 (tag v1.0), RTL 2862bb9
+     - 17121e2, RTL 2862bb9
      - release run: clean make signoff RELEASE=1, three SIGNOFF PASS under the release bars, own checks pass, hand-off written, GDS identical to the closure's
      - +21.9
      - 0
