@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-# make scan-shift | flat-timing | slice-budgets | targets | xcheck | checks | checks-cases
+# make scan-shift | flat-timing | slice-budgets | targets | xcheck | xcheck-netlist | checks | checks-cases
 # Results go to build/checks/. Each script prints a PASS or FAIL line per item and fails on any FAIL.
 
 CHECKS_BUILD := build/checks
@@ -11,6 +11,8 @@ CHECK_LEVELS := lane_slice memory_port segment_lsu
 TOP_LAYOUT ?= build/segment_lsu
 XCHECK_RTL ?= rtl
 XCHECK_TB ?= tb
+XCHECK_NETLIST ?= $(TOP_LAYOUT)/final/segment_lsu.v
+XCHECK_PARTITIONS ?= build/lane_slice/final/lane_slice.v build/memory_port/final/memory_port.v
 
 # SCAN SHIFT
 # The final netlists, with the hold buffers that routing repairs put on the chains. The top's chains
@@ -65,6 +67,11 @@ targets:
 xcheck:
 	sh scripts/xcheck.sh $(XCHECK_RTL) $(XCHECK_TB)
 
+# The same on the top's final netlist with the partitions' netlists, the macro model and the kit's cells.
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/xcheck_netlist.sh $(XCHECK_NETLIST) "$(XCHECK_PARTITIONS)" $(XCHECK_TB)
+
 # ALL CHECKS
 # Every check runs, whatever the others gave; the flat sessions go four at a time, one thread each.
 .PHONY: checks
@@ -75,6 +82,7 @@ checks:
 	$(MAKE) --no-print-directory slice-budgets || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory xcheck-netlist || failed=1; \
 	test $$failed -eq 0
 
 # BAD INPUTS
@@ -101,6 +109,10 @@ checks-cases:
 	rm -rf $(CHECKS_BUILD)/cases/xcheck; mkdir -p $(CHECKS_BUILD)/cases/xcheck; cp -r rtl $(CHECKS_BUILD)/cases/xcheck/; \
 	patch -s -d $(CHECKS_BUILD)/cases/xcheck -p1 < tests/cases/faults/ready_late_in_reset.patch; \
 	$(call expect_fail,sh scripts/xcheck.sh $(CHECKS_BUILD)/cases/xcheck/rtl,xcheck,rf_rd0_ready=x); \
+	rm -rf $(CHECKS_BUILD)/cases/xcheck_netlist; mkdir -p $(CHECKS_BUILD)/cases/xcheck_netlist; \
+	sed '/uop_issue_ready\$$_DFF_P_ /,/;/s/\.D([^)]*)/.D()/' $(XCHECK_NETLIST) > $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v; \
+	$(call expect_fail,XCHECK_NETLIST_WORK=$(CHECKS_BUILD)/cases/xcheck_netlist/work PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/xcheck_netlist.sh \
+	  $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v "$(XCHECK_PARTITIONS)" $(XCHECK_TB),xcheck_netlist,uop_issue_ready=x); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	$(call expect_fail,python3 flow/release_gds.py --release 1.0 --record tests/cases/release_gds/wrong_top.sha256,release_gds,FAIL release_gds 1.0 segment_lsu); \
 	$(call expect_fail,$(MAKE) --no-print-directory eco-equivalence ECO_EQUIVALENCE_NETLIST=build/segment_lsu/final/segment_lsu.v \
