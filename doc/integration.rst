@@ -2,7 +2,10 @@ Stevensite-LSU integration notes
 ================================
 
 The unit is delivered as one hard block, ``segment_lsu``, with the memory port and the four lane slices
-already assembled inside it. These notes say what the core's integration receives, how the block is
+already assembled inside it. The block is release 1.1: release 1.0's layout with a functional ECO on
+its top that makes the stall counters saturate and lets software write them (*Stevensite-LSU
+interface*, section *Stall counters*). Ports, pins, outline, partitions and the place of every cell of
+release 1.0 are unchanged. These notes say what the core's integration receives, how the block is
 placed, clocked, reset, powered and tested, and what the timing views assume. The ports and registers
 are specified in the interface specification, and the budgets behind the port timing in the partition
 port budgets note.
@@ -10,8 +13,9 @@ port budgets note.
 Hand-off package
 ----------------
 
-``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and the
-project's own checks, and ends with ``make handoff``, which collects the results in ``build/handoff``.
+``make signoff`` builds every level from a clean checkout, applies the ECO of release 1.1 to release
+1.0's routed top, runs the sign-off command on each partition and on the ECO'd top and the project's
+own checks, and ends with ``make handoff``, which collects the results in ``build/handoff``.
 The package is made only if the sign-off run of each level read the GDS that is handed off, and if the
 flat timing reports are younger than the final netlists. Its ``MANIFEST`` names the source commit, each
 level's sign-off verdict and the SHA-256 of every file.
@@ -59,8 +63,8 @@ south edge. ``axi_aclk`` must be the core's divide-by-two of ``clk`` with rising
 the crossings between the two clocks are timed as synchronous paths and have no synchronizer.
 
 The clock trees inside the block give an insertion delay of 432.8 ps at SS and 257.9 ps at FF from the
-clock pins to the registers, with 61.3 ps and 36.8 ps of skew over both clocks (flat timing in the
-release run of release 1.0, commit 17121e2). The core's spine should deliver ``clk`` early by that
+clock pins to the registers, with 61.3 ps and 38.1 ps of skew over both clocks (flat timing of release
+1.1's layout, run record *Release 1.1*). The core's spine should deliver ``clk`` early by that
 delay, so that the registers line up with those of the core's other units. The timing views count from
 the clock pins, so their arcs include the insertion delay. The port budgets of the specification count
 from the mean clock arrival at the registers, as the constraints do.
@@ -83,7 +87,7 @@ outputs are held to the specification's budgets (L2 read 580 ps, L2 request 530 
 ports 430 ps, micro-op ports 480 ps and AXI4-Lite 750 ps). The timing views have no combinational arc
 from an input to an output. They leave the driving cell out, so the core's own driver is not counted
 twice. The area they give is that of the standard cells of every level, without the SRAM macros
-(21,127 um2 for the top), and the abstract gives the outline.
+(21,251 um2 for the top), and the abstract gives the outline.
 
 Power
 -----
@@ -95,12 +99,12 @@ and a block fed from fewer points will drop more than it shows.
 =========================== ===================== ============================ =========
 level                       limit                 static drop (VDD, VSS)       run
 =========================== ===================== ============================ =========
-top grid                    2 %                   1.52 %, 0.79 %               12-21 14:38
+top grid                    2 %                   1.52 %, 0.79 %               12-21 18:42
 memory port                 1 %                   0.79 %, 0.74 %               12-21 13:59
 lane slice                  1 %                   0.80 %, 0.74 %               12-21 13:36
 =========================== ===================== ============================ =========
 
-The drop rests on the workload run's power (172.4 mW at TT, at the 937.5 MHz clock) with every SRAM
+The drop rests on the workload run's power (172.5 mW at TT, at the 937.5 MHz clock) with every SRAM
 macro counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
 
 Scan and test
@@ -116,7 +120,7 @@ chains                         domain          flops
 ``scan_in[7:0]``, slices       ``clk``         2,148 each
 ``scan_in[9:8]``, memory port  ``clk``         3,862 each
 ``scan_in[10]``, top           ``clk``         4,735
-``scan_in[11]``, configuration ``axi_aclk``    74
+``scan_in[11]``, configuration ``axi_aclk``    108
 ============================== =============== ==========
 
 The scan flops feed the chain from their inverted output. Every chain passes an even number of
@@ -129,5 +133,7 @@ Open points
 The README lists what is still open. For the integration the one that matters is the overflow left
 at the end of the top's global routing (348 tracks in the band, against the adjusted capacity). The
 block's detailed routing is clean, so it does not reach the core, but an ECO inside the band has
-little room. The least setup margin at sign-off is 13.6 ps, in the memory port, and the least
-slice-budget spare is 26.2 ps, both at SS.
+little room. The least setup margin at sign-off is 13.6 ps, in the memory port, the least in flat
+timing 8.8 ps, on a stall counter of the ECO, and the least slice-budget spare is 26.2 ps, all at SS.
+Release 1.1's stall counters saturate and can be written, where release 1.0's wrap and are read-only;
+software that reads them must know which release it runs on.

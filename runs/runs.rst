@@ -447,5 +447,38 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release
+   * - 12-21 16:40
+     - top, ECO
+     - patched copy (release 1.1)
+     - four trial runs of the functional ECO in a scratch folder: chains lost, gates paired by number, unsized gates (-734 ps), the timing ECO's hold padding moving 163 start cells
+     - -4.7
+     - n/a
+     - +7.9
+     - n/a
+     - 0
+     - 234.8 x 156.1
+     - release_1_1
+   * - 12-21 16:47
+     - top, ECO
+     - patched copy (release 1.1)
+     - sign-off without the bench-based checks: frozen, slack, drc and lvs pass; electrical fails on 28 new inputs without a port buffer
+     - +17.2
+     - 0
+     - +7.5
+     - 21 (incremental route)
+     - 0
+     - 234.8 x 156.1
+     - release_1_1
+   * - 12-21 18:42
+     - top, ECO
+     - patched copy (release 1.1)
+     - whole run of the ECO'd top with the port buffers: SIGNOFF PASS (recorded); own checks pass on the ECO'd assembly
+     - +15.5
+     - 0
+     - +6.2
+     - 48 (incremental route)
+     - 0
+     - 234.8 x 156.1
+     - release_1_1
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.
