@@ -64,7 +64,7 @@ the crossings between the two clocks are timed as synchronous paths and have no 
 
 The clock trees inside the block give an insertion delay of 432.8 ps at SS and 257.9 ps at FF from the
 clock pins to the registers, with 61.3 ps and 38.1 ps of skew over both clocks (flat timing of release
-1.1's layout, run record *Release 1.1*). The core's spine should deliver ``clk`` early by that
+1.1's layout in its release run, commit 313c12e). The core's spine should deliver ``clk`` early by that
 delay, so that the registers line up with those of the core's other units. The timing views count from
 the clock pins, so their arcs include the insertion delay. The port budgets of the specification count
 from the mean clock arrival at the registers, as the constraints do.
@@ -99,12 +99,12 @@ and a block fed from fewer points will drop more than it shows.
 =========================== ===================== ============================ =========
 level                       limit                 static drop (VDD, VSS)       run
 =========================== ===================== ============================ =========
-top grid                    2 %                   1.52 %, 0.79 %               12-21 18:42
-memory port                 1 %                   0.79 %, 0.74 %               12-21 13:59
-lane slice                  1 %                   0.80 %, 0.74 %               12-21 13:36
+top grid                    2 %                   1.52 %, 0.79 %               12-21 20:08
+memory port                 1 %                   0.79 %, 0.74 %               12-21 19:24
+lane slice                  1 %                   0.80 %, 0.74 %               12-21 18:58
 =========================== ===================== ============================ =========
 
-The drop rests on the workload run's power (172.5 mW at TT, at the 937.5 MHz clock) with every SRAM
+The runs are those of release 1.1's release run (commit 313c12e). The drop rests on the workload run's power (172.5 mW at TT, at the 937.5 MHz clock) with every SRAM
 macro counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
 
 Scan and test

@@ -44,6 +44,9 @@ keeps its place, so ``cells_moved`` is planned at 0, and ``cells_removed`` at mo
 
 The new flops join the top's axi_aclk chain (``scan_in[11]`` to ``scan_out[11]``) ahead of its scan
 output, which grows from 74 to 108 flops. Each takes a leaf of the axi_aclk tree near ``u_config``.
+In the run they took five of the tree's leaf buffers, ``clkbuf_leaf_0_axi_aclk`` to
+``clkbuf_leaf_4_axi_aclk`` (4, 19, 5, 1 and 5 flops, ``eco_clocks.rpt``), and no clock buffer was
+added.
 
 How the ECO runs
 ----------------
@@ -68,10 +71,36 @@ from the frozen sources first, and goes through these steps, each a script of ``
    The start's cells are locked and keep their sizes.
 5. The changed cells are legalized and the changed nets routed, globally and in detail. Setup is
    judged on extracted routes and mended once more with the new cells.
+   The first incremental global route of the edit ended with no overflow, the one after the setup
+   repair with 48 tracks on 48 gcell edges, which the router accepts as the top's own routes do; the
+   detailed route of the edit ended with no violation, no antenna violation and no wiring fault.
 6. The timing ECO (``eco.tcl``) and the final stage (``final.tcl``) of the top's flow run unchanged:
    the timing ECO finds setup and hold above its margins and changes nothing, and the final stage
    puts the fill back and writes the DEF, netlist and parasitics. The GDS, the picture and the
    views follow.
+
+Tests of the change
+-------------------
+
+The testbench patch adds ``counter_writes`` to the run ``+test=counters,counter_writes``, so the bench
+keeps its twelve runs (3 s together). It saturates every counter from 0xFFFFFFF0, then goes through
+every case of the interface's table: a write against a stall of its counter, with no strobe, with
+counting off, around CTRL's clear, each strobe bit, a read one edge before and after the write, and
+a reset of each domain alone in mid-write, with a counter write in the first AXI cycle after each
+reset ends. One-cycle stalls of STALL_DONE pin the clk edges at which a write is taken and a read
+samples. ``test_register_map`` now expects a written STALL register to read back.
+
+On release 1.0's RTL, with only the testbench patch, the run fails (``signoff run --only bench`` on a
+copy, 12-21 18:35)::
+
+    BENCH ERROR cycle 126 time 134000: register 14 reads 00000000, expected ffffffff (mask ffffffff)
+    BENCH ERROR cycle 68700 time 73302000: STALL_ISSUE reads 0000002a, read at cycle 68695,
+      expected fffffff5 after fffffff0 was written at cycle 68687
+    BENCH FAIL: 41 errors, the first is printed above
+
+On the patched RTL all twelve runs pass, and in the whole run below they pass on the synthesized and
+the ECO'd netlists too (``gatesim``, 24 of 24). Deliberate one-cycle shifts of the write, of the read
+and of the event register, built by hand in scratch copies, all failed the run.
 
 Whole run of the ECO'd top
 --------------------------
@@ -149,6 +178,53 @@ Flat setup fell most. Its worst path now runs from ``g_counter[4].high_q[1]`` to
 new select of the write and the saturation. The top's own worst setup path at sign-off is still
 ``scan_en``, an ordinary input in functional mode, which the new flops' scan enables load a little
 more. Hold fell on the AXI inputs, whose clock leaves took the new flops.
+
+Release run
+-----------
+
+Release 1.1 is commit 313c12e. The release run was made from a fresh clone of that commit with an
+empty build folder::
+
+    git clone ... && cd release && make signoff RELEASE=1
+
+It went on 12-21 from 18:34 to 20:24 (110 minutes): both partitions and release 1.0's top to GDS,
+release 1.0's GDS held to its checksums, the ECO, the whole sign-off runs of lane_slice, memory_port
+and the ECO'd top under the release bars, the project's own checks on the ECO'd assembly and ``make
+handoff``. make ended with exit status 0. Lines of the log::
+
+    PASS release_gds 1.0 lane_slice: ... ee3cd9ecfd95853ca4ff52eed3e93327b588779a694aaed8ce4f2e377e8c929a
+    PASS release_gds 1.0 memory_port: ... 7dbc7a7fda53f3e17d00d630db90120e32bebcfbeabb7e77f97745dda7b052f9
+    PASS release_gds 1.0 segment_lsu: ... b5d55436a01d242e5013e15a6c9a0b28446dcbee226d7e9e96a8b349cf41dc86
+    segment_lsu_eco: functional_eco
+    eco: cells added 1593 removed 210 resized 0 moved 0
+    SIGNOFF PASS lane_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS memory_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 270 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 159 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS segment_lsu_eco: 32 passed; not applicable: antenna, rebuilt
+    PASS scan_shift segment_lsu chain scan_in[11] -> scan_out[11]: 108 flops, 110 inversions, 64 of 64
+         bits out after 108 cycles
+    PASS flat_timing func slow setup: worst slack 8.8 ps, ... u_sequencer.u_counters.g_counter[4].
+         high_q[1]$_DFFE_PP_/QN -> u_sequencer.u_counters.g_counter[4].high_q[15]$_DFFE_PP_/D
+    PASS flat_timing func fast hold: worst slack 6.7 ps, ... axi_awaddr[7] -> u_config.aw_index_q[5]
+    PASS slice_budgets func slow u_slice0 outputs: ... worst out_data[39] ... (26.2 ps spare)
+    PASS targets clock skew fast: 38.1 ps over both clocks ...
+    xcheck: PASS
+    xcheck_netlist: PASS
+    handoff: 49 files and MANIFEST in build/handoff, from 313c12e
+
+Every figure equals that of the whole run above. The MANIFEST opens with ``source commit 313c12e`` and
+names the top's run and layout (``run segment_lsu_eco, layout segment_lsu_eco``). ``make
+eco-equivalence`` on the release build then proved the ECO'd netlist equal to the patched RTL (both
+proofs EQUIVALENT, 37 s). The GDS of every level has the SHA-256 that ``runs/gds.sha256`` records for
+release 1.1; the ECO'd top's, ``7a1b07cb...``, equals that of the working build, and the partitions'
+are release 1.0's.
+
+CI on a fresh clone of the same commit (``.ci/run`` with an empty HOME, while the release run went on)
+ended ``12 passed, 0 failed`` in 8 minutes 14 seconds, with the bench of the ECO's configuration on the
+patched copy (71 s) and its early run (105 s).
 
 What failed on the way
 ----------------------

@@ -480,5 +480,16 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release_1_1
+   * - 12-21 20:24
+     - all
+     - 313c12e (release 1.1)
+     - release run: clean make signoff RELEASE=1, release 1.0's GDS byte for byte, the ECO, three SIGNOFF PASS under the release bars, own checks pass, hand-off written
+     - +15.5
+     - 0
+     - +6.2
+     - 48 (incremental route)
+     - 0
+     - 234.8 x 156.1
+     - release_1_1
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.
