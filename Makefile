@@ -3,9 +3,7 @@ LEVELS := lane_slice memory_port segment_lsu
 PARTITIONS := lane_slice memory_port
 
 -include tools/tools.mk
--include tools/eco.mk
 -include flow/flow.mk
--include flow/eco.mk
 -include scripts/checks.mk
 
 .DEFAULT_GOAL := help
@@ -65,15 +63,13 @@ equivalence: $(EQUIVALENCE_NETLIST) build/lane_slice/synth/synth.v
 
 # CI
 # Two lanes run side by side: sign-off of the sources, and the layout of lane_slice with its checks.
-CI_SOURCE_STEPS := $(foreach level,$(LEVELS),bench-$(level)) bench-segment_lsu_eco
-CI_LAYOUT_STEPS := synth place-lane_slice equivalence floorplan-lane_slice $(foreach level,$(LEVELS),early-$(level)) \
-  early-segment_lsu_eco
+CI_SOURCE_STEPS := $(foreach level,$(LEVELS),bench-$(level))
+CI_LAYOUT_STEPS := synth place-lane_slice equivalence floorplan-lane_slice $(foreach level,$(LEVELS),early-$(level))
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
-	$(MAKE) --no-print-directory eco-sources
 	-$(MAKE) --no-print-directory -j2 ci-source ci-layout
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -105,10 +101,6 @@ CI_CHECKS_segment_lsu := lock,design,bench,mutants
 
 ci-bench-%:
 	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j 6 --out build/ci/signoff/$*.bench
-
-# Release 1.1's top is judged on the patched copy of the sources, and early on its synthesis.
-ci-bench-segment_lsu_eco: eco-sources
-ci-early-segment_lsu_eco: eco-synth
 
 ci-synth: synth-all
 

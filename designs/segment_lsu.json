@@ -77,7 +77,7 @@
       "+test=ordering",
       "+test=rf_stall,done_stall",
       "+test=l2_pressure",
-      "+test=counters",
+      "+test=counters,counter_writes",
       "+test=reset_core,reset_axi",
       "+test=reset_beats,reset_only"
     ]

@@ -172,32 +172,27 @@ signoff-full:
 	signoff run signoff/$(LEVEL).toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(BUILD)/signoff/$(LEVEL).full
 
 # RELEASES
-# make signoff builds and judges release 1.1, whose top is release 1.0's routed top with the
-# functional ECO of flow/eco.mk. TOP_RELEASE=1.0 judges release 1.0's top instead.
-TOP_RELEASE ?= 1.1
-ifeq ($(TOP_RELEASE),1.0)
-SIGNOFF_TOP := segment_lsu
-TOP_LAYOUT ?= $(BUILD)/segment_lsu
-else
-SIGNOFF_TOP := segment_lsu_eco
-TOP_LAYOUT ?= $(BUILD)/segment_lsu_eco
-XCHECK_RTL ?= $(BUILD)/eco/src/rtl
-XCHECK_TB ?= $(BUILD)/eco/src/tb
-endif
+# A release's GDS of every level, as make builds it now, against the checksums that runs/gds.sha256
+# holds for it.
+RELEASE_NAME ?= 2.0
+.PHONY: release-gds
+release-gds: $(foreach level,$(PARTITIONS) segment_lsu,$(BUILD)/$(level)/final/$(level).gds)
+	python3 flow/release_gds.py --build $(BUILD) --release $(RELEASE_NAME) --record runs/gds.sha256
+
+# The scan flops of a level's final database with their chain neighbours, for an ECO on it.
+$(BUILD)/%/scan_chains.tsv: $(BUILD)/%/final.odb $(call stamp,flow/eco_chains.tcl)
+	$(call run_stage,$*,eco_chains,scan_chains.tsv,,ECO_START=$(BUILD)/$*/final.odb)
 
 .PHONY: $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level))
 $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level)):
 	$(MAKE) --no-print-directory layout LEVEL=$(patsubst layout-%,%,$@)
 
-# Every whole run and the project's own checks go, whatever the others gave. Release 1.0's GDS is
-# held to its recorded checksums first.
+# Every whole run and the project's own checks go, whatever the others gave.
 signoff:
 	$(MAKE) -j2 $(foreach p,$(PARTITIONS),layout-$(p))
 	$(MAKE) --no-print-directory layout-segment_lsu
-	$(if $(filter segment_lsu_eco,$(SIGNOFF_TOP)),$(MAKE) --no-print-directory eco-layout eco-views)
 	@failed=0; \
-	$(MAKE) --no-print-directory release-gds || failed=1; \
-	for level in $(PARTITIONS) $(SIGNOFF_TOP); do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || failed=1; done; \
+	for level in $(PARTITIONS) segment_lsu; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || failed=1; done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	test $$failed -eq 0
@@ -210,9 +205,9 @@ signoff:
 .PHONY: handoff
 handoff: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds \
   $(BUILD)/$(level)/views/$(level).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(c).lib)) \
-  $(TOP_LAYOUT)/final/segment_lsu.gds $(TOP_LAYOUT)/views/segment_lsu.lef \
-  $(foreach c,$(VIEW_CORNERS),$(TOP_LAYOUT)/views/segment_lsu_$(c).lib)
-	python3 flow/handoff.py --build $(BUILD) --out $(BUILD)/handoff --top-layout $(TOP_LAYOUT) --top-run $(SIGNOFF_TOP)
+  $(BUILD)/segment_lsu/final/segment_lsu.gds $(BUILD)/segment_lsu/views/segment_lsu.lef \
+  $(foreach c,$(VIEW_CORNERS),$(BUILD)/segment_lsu/views/segment_lsu_$(c).lib)
+	python3 flow/handoff.py --build $(BUILD) --out $(BUILD)/handoff
 
 # Partitions run side by side, four threads each.
 $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/%): THREADS = 4

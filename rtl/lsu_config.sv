@@ -10,10 +10,8 @@ module lsu_config (
   // verilator lint_on UNUSEDSIGNAL
   input  logic        axi_wvalid,
   output logic        axi_wready,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] axi_wdata,
   input  logic [3:0]  axi_wstrb,
-  // verilator lint_on UNUSEDSIGNAL
   output logic        axi_bvalid,
   input  logic        axi_bready,
   output logic [1:0]  axi_bresp,
@@ -28,6 +26,9 @@ module lsu_config (
   output logic [1:0]  axi_rresp,
   output logic        cfg_count_enable,
   output logic        cfg_clear,
+  output logic [5:0]  cfg_stall_write,
+  output logic [31:0] cfg_stall_data,
+  output logic [3:0]  cfg_stall_strobe,
   output logic [6:0]  cfg_read_limit,
   input  logic [31:0] count_issue,
   input  logic [31:0] count_done,
@@ -74,8 +75,8 @@ module lsu_config (
   logic        aw_held_q;
   logic        w_held_q;
   logic [5:0]  aw_index_q;
-  logic [6:0]  w_data_q;                // only CTRL[1:0] and L2_READ_LIMIT[6:0] are stored
-  logic        w_strb_q;
+  logic [31:0] w_data_q;
+  logic [3:0]  w_strb_q;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
   logic        aw_accept;
@@ -139,8 +140,8 @@ module lsu_config (
       aw_index_q <= axi_awaddr[7:2];
     end
     if (w_accept) begin
-      w_data_q <= axi_wdata[6:0];
-      w_strb_q <= axi_wstrb[0];
+      w_data_q <= axi_wdata;
+      w_strb_q <= axi_wstrb;
     end
   end
 
@@ -156,8 +157,8 @@ module lsu_config (
   logic       write_ctrl;
   logic       write_limit;
 
-  assign write_ctrl = write_fire & (aw_index_q == REG_CTRL) & w_strb_q;
-  assign write_limit = write_fire & (aw_index_q == REG_L2_READ_LIMIT) & w_strb_q;
+  assign write_ctrl = write_fire & (aw_index_q == REG_CTRL) & w_strb_q[0];
+  assign write_limit = write_fire & (aw_index_q == REG_L2_READ_LIMIT) & w_strb_q[0];
 
   always_ff @(posedge axi_aclk) begin
     if (!rst_q_n) begin
@@ -178,6 +179,34 @@ module lsu_config (
   assign cfg_count_enable = count_enable_q;
   assign cfg_clear = clear_q;
   assign cfg_read_limit = read_limit_q;
+
+  // STALL COUNTER WRITES
+  // The select is held for one axi_aclk cycle, two clk cycles, in which the counter takes the
+  // written bytes. The data and strobe registers stay unchanged through that cycle, since W is not
+  // taken again before the response has been accepted.
+  logic [5:0] stall_write_q;
+  logic [5:0] stall_write_next;
+
+  always_comb begin
+    stall_write_next = 6'd0;
+    for (int c = 0; c < 6; c++) begin
+      if (aw_index_q == REG_STALL_ISSUE + 6'(c)) begin
+        stall_write_next[c] = write_fire & (w_strb_q != 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge axi_aclk) begin
+    if (!rst_q_n) begin
+      stall_write_q <= 6'd0;
+    end else begin
+      stall_write_q <= stall_write_next;
+    end
+  end
+
+  assign cfg_stall_write = stall_write_q;
+  assign cfg_stall_data = w_data_q;
+  assign cfg_stall_strobe = w_strb_q;
 
   // READ CHANNEL
   // The counters are read over the synchronous clk to axi_aclk path, one cycle after the

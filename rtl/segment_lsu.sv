@@ -132,6 +132,9 @@ module segment_lsu (
   logic             store_capture;
   logic             cfg_count_enable;
   logic             cfg_clear;
+  logic [5:0]       cfg_stall_write;
+  logic [31:0]      cfg_stall_data;
+  logic [3:0]       cfg_stall_strobe;
   logic [6:0]       cfg_read_limit;
   logic [31:0]      count_issue;
   logic [31:0]      count_done;
@@ -188,6 +191,9 @@ module segment_lsu (
     .store_capture(store_capture),
     .cfg_count_enable(cfg_count_enable),
     .cfg_clear(cfg_clear),
+    .cfg_stall_write(cfg_stall_write),
+    .cfg_stall_data(cfg_stall_data),
+    .cfg_stall_strobe(cfg_stall_strobe),
     .count_issue(count_issue),
     .count_done(count_done),
     .count_l2_req(count_l2_req),
@@ -290,6 +296,9 @@ module segment_lsu (
     .axi_rresp(axi_rresp),
     .cfg_count_enable(cfg_count_enable),
     .cfg_clear(cfg_clear),
+    .cfg_stall_write(cfg_stall_write),
+    .cfg_stall_data(cfg_stall_data),
+    .cfg_stall_strobe(cfg_stall_strobe),
     .cfg_read_limit(cfg_read_limit),
     .count_issue(count_issue),
     .count_done(count_done),

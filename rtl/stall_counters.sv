@@ -1,9 +1,12 @@
-// Wrapping 32-bit stall counters on clk.
+// Saturating, writable 32-bit stall counters on clk.
 module stall_counters (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        count_enable,
   input  logic        clear,
+  input  logic [5:0]  write_select,     // one bit a counter, for a whole axi_aclk cycle
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_strobe,
   input  logic        event_issue,
   input  logic        event_done,
   input  logic        event_l2_req,
@@ -26,20 +29,35 @@ module stall_counters (
   // SPLIT COUNTERS
   // Each counter is two 16-bit halves. A flag registered with the low half says that it
   // is all ones, so the high half steps in the same cycle as the low half wraps and the
-  // carry never runs through all 32 bits in one cycle.
+  // carry never runs through all 32 bits in one cycle. The flag with an all-ones high half
+  // also marks a saturated counter, which then stops.
   for (genvar c = 0; c < 6; c++) begin : g_counter
     logic [15:0] low_q;
     logic [15:0] high_q;
     logic        low_full_q;
+    logic        saturated;
     logic        step;
+    logic [15:0] low_written;
+    logic [15:0] high_written;
 
-    assign step = count_enable & events[c];
+    assign saturated = low_full_q & (&high_q);
+    assign step = count_enable & events[c] & ~saturated;
+
+    // BYTE-LANE WRITE
+    assign low_written[7:0] = write_strobe[0] ? write_data[7:0] : low_q[7:0];
+    assign low_written[15:8] = write_strobe[1] ? write_data[15:8] : low_q[15:8];
+    assign high_written[7:0] = write_strobe[2] ? write_data[23:16] : high_q[7:0];
+    assign high_written[15:8] = write_strobe[3] ? write_data[31:24] : high_q[15:8];
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
         low_q <= 16'd0;
         high_q <= 16'd0;
         low_full_q <= 1'b0;
+      end else if (write_select[c]) begin
+        low_q <= low_written;
+        high_q <= high_written;
+        low_full_q <= &low_written;
       end else if (step) begin
         low_q <= low_q + 16'd1;
         low_full_q <= (low_q == 16'hfffe);

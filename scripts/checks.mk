@@ -6,7 +6,7 @@ CHECKS_BUILD := build/checks
 STA_RUN ?= sta -no_init -exit
 CHECK_LEVELS := lane_slice memory_port segment_lsu
 
-# The top's layout and sources that the checks read: release 1.0's top by default, or another
+# The top's layout and sources that the checks read: the top's own build by default, or another
 # results folder of the top (an ECO) with its own RTL and bench.
 TOP_LAYOUT ?= build/segment_lsu
 XCHECK_RTL ?= rtl
@@ -115,6 +115,4 @@ checks-cases:
 	  $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v "$(XCHECK_PARTITIONS)" $(XCHECK_TB),xcheck_netlist,uop_issue_ready=x); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	$(call expect_fail,python3 flow/release_gds.py --release 1.0 --record tests/cases/release_gds/wrong_top.sha256,release_gds,FAIL release_gds 1.0 segment_lsu); \
-	$(call expect_fail,$(MAKE) --no-print-directory eco-equivalence ECO_EQUIVALENCE_NETLIST=build/segment_lsu/final/segment_lsu.v \
-	  ECO_EQUIVALENCE_DIR=$(CHECKS_BUILD)/cases/eco_equivalence,eco_equivalence,Verdict: NOT-EQUIVALENT); \
 	test $$failed -eq 0

@@ -39,16 +39,14 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 
 [[allow]]
 what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[7]",
-  "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
-  "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
-  "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
-  "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
-  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]",
-  "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "the registers are word-aligned 32-bit words, and only CTRL[1:0] and L2_READ_LIMIT[6:0] are writable, both in byte 0, so the two low address bits, write data above bit 6 and strobes 1 to 3 are not read"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are word-aligned 32-bit words, so the two low address bits are not read"
 
 # FAULTS
+[[fault]]
+patch = "tests/cases/faults/counter_wraps.patch"
+fails = "bench:run/test=counters,counter_writes"
+
 [[fault]]
 patch = "tests/cases/faults/exchange_second_row.patch"
 fails = "bench:run/test=workload"

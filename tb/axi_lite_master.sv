@@ -158,9 +158,10 @@ module axi_lite_master (
 
   // WRITE
   // Starts at the next falling edge; gives up, with completed = 0, when axi_aresetn is seen low or the
-  // response takes too long.
+  // response takes too long. A delay holds back AWVALID or WVALID by that many axi_aclk cycles.
   task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                       output logic [1:0] response, output bit completed);
+                       output logic [1:0] response, output bit completed, input int address_delay = 0,
+                       input int data_delay = 0);
     bit address_done;
     bit data_done;
     bit response_done;
@@ -172,9 +173,9 @@ module axi_lite_master (
     completed = 1'b0;
     response = 2'b00;
     @(negedge axi_aclk);
-    aw_valid_q = 1'b1;
+    aw_valid_q = (address_delay == 0);
     aw_addr_q = address;
-    w_valid_q = 1'b1;
+    w_valid_q = (data_delay == 0);
     w_data_q = data;
     w_strb_q = strobe;
     b_ready_q = !random.percent(ready_stall_percent);
@@ -201,9 +202,13 @@ module axi_lite_master (
       @(negedge axi_aclk);
       if (address_done) begin
         aw_valid_q = 1'b0;
+      end else if (waited == address_delay) begin
+        aw_valid_q = 1'b1;
       end
       if (data_done) begin
         w_valid_q = 1'b0;
+      end else if (waited == data_delay) begin
+        w_valid_q = 1'b1;
       end
       b_ready_q = !response_done && !random.percent(ready_stall_percent);
     end
