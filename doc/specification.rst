@@ -452,6 +452,63 @@ IR-drop limit of 3 % per rail is shared: 2 % for the top's grid and 1 % inside e
 the drops of the two levels add. Every SRAM macro is counted at 4 mW, so the memory port carries 32 mW
 of macro current through its own grid, and its drop is the one to watch first.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a fix after tape-out can be made by a change of the
+metal and via layers alone, with the base layers kept. A metal-only change may use only these cells,
+and tie cells that it frees.
+
+Each group holds the same 17 cells, named ``spare_<level>_g<NN>_<kind>``:
+
+=============== ========================= ==================================================
+kind            cell                      use
+=============== ========================= ==================================================
+inv_x2, inv_x4  INVx2, INVx4 (LVT)        inversion, or driving a net across the group's
+                                          reach
+buf_x2, buf_x4  BUFx2, BUFx4 (LVT)        repeating or delaying a net
+nand2, nor2     NAND2x1, NOR2x1 (LVT)     two-input gates
+and2, or2       AND2x2, OR2x2 (LVT)
+aoi22, oai22    AOI22x1, OAI22x1 (LVT)    two-term select (a 2:1 mux with ``inv_x2``, since
+                                          the kit has no mux cell)
+xor2, xnor2     XOR2x1, XNOR2x1 (LVT)     compare and parity
+dff_0, dff_1    SDFHx1 (RVT)              registers, the same scan flop as the levels' own
+tiehi, tielo    TIEHIx1, TIELOx1 (RVT)    constants for a change, or for gates it frees
+tie             TIELOx1 (RVT)             ties the group's own inputs
+=============== ========================= ==================================================
+
+- Every input of a group, the flops' clock, data, scan input and scan enable included, is tied to the
+  group's ``tie`` cell by the net ``spare_<level>_g<NN>_low``. Every other output is open. The spare
+  flops are therefore off the clock tree and out of the scan chains.
+- The cells are placed FIXED and marked do-not-touch at the start of global placement, in two rows of
+  about 4.2 um at the group's place. No repair, tree build or legalization moves, sizes or uses them.
+- The groups stand on a grid over the area where the level's own logic lies, never over a macro or a
+  partition. A group's place is the centre of its cell in the grid of its region, as below (um, the
+  level's own coordinates). The grid is written in ``flow/spares/`` and read by the flow and by the
+  spare check.
+- The reach is 25 um: every standard cell of the level, the top's port buffers in its edge rows
+  aside, must lie within 25 um (Manhattan, from the cell's centre to the group's cells) of a group.
+- Spares are 1.5 % to 3 % of the level's standard cells (spares included, fill, tap cells and macros
+  aside).
+
+=============== ============================================================= ====== ======
+level           regions (columns x rows of groups)                            groups spares
+=============== ============================================================= ====== ======
+lane_slice      west of the low macro, the central column and east of the      12     204
+                high macro, each x 0 to 83.16 in y (1 x 4 each)
+memory_port     south of the macros, y 0 to 15.12 (11 x 1), north of them,     34     578
+                y 43.12 to 56.70 (11 x 1), and each space between macros
+                (1 x 1, or 2 x 1 for the three wide ones)
+segment_lsu     control column (1 x 6), band (9 x 1) and each of the three    24     408
+                channels between slices (1 x 3)
+=============== ============================================================= ====== ======
+
+Against release 1.0's final layouts (12,027, 32,533 and 21,594 standard cells) the plan gives
+1.67 %, 1.75 % and 1.85 %. With each group taken as a 4.2 x 0.54 um box at its nominal place, no point
+of a level's logic area lies farther than 17.5 um from a group (lane slice, at the south edge between
+the west and central columns), which leaves 7.5 um for the groups' shift to free sites and for cells
+near the rows' ends.
+
 Sizes
 -----
 

@@ -46,7 +46,7 @@ set out [open [file join $results scan_chains.tsv] w]
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master]} {
+  if {![string match SDFH* $master] || [string match spare_* [$inst getName]]} {
     continue
   }
   puts $out [join [list flop [$inst getName] $master {*}[chain_source [[$inst findITerm SI] getNet]]] \t]

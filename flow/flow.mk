@@ -81,7 +81,8 @@ $(BUILD)/%/scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(BUILD)/%/floorplan.
 $(BUILD)/%/grid.odb: $(call stamp,flow/grid.tcl) $(BUILD)/%/scan_swap.odb
 	$(call run_stage,$*,grid,grid.odb)
 
-$(BUILD)/%/place_global.odb: $(call stamp,flow/place_global.tcl) $(BUILD)/%/grid.odb
+$(BUILD)/%/place_global.odb: $(call stamp,flow/place_global.tcl flow/spares.tcl flow/spares/kinds.tsv) \
+  $$(call stamp,flow/spares/$$*.tsv) $(BUILD)/%/grid.odb
 	$(call run_stage,$*,place_global,place_global.odb)
 
 $(BUILD)/%/scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl) $(BUILD)/%/place_global.odb

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint grid
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join $flow_dir spares.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -54,7 +54,7 @@ proc port_net {block name} {
 # SCAN FLOPS BY CLOCK DOMAIN
 array set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set domain [clock_source [$inst findITerm CLK]]
     lappend flops($domain) $inst
   }

@@ -496,7 +496,9 @@ def check_top(check, settings, placed, masters, target):
 def check_chains(check, level, placed, masters, target):
     pin_net, drivers, loads = build_connectivity(placed, masters)
     scan_flops = {name for name, component in placed["components"].items()
-                  if component["master"].startswith("SDFH")}
+                  if component["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, component in placed["components"].items()
+                   if component["master"].startswith("SDFH") and name.startswith("spare_")}
     plain_flops = [name for name, component in placed["components"].items()
                    if re.match(r"(DFF|DHL|DLL)", component["master"])]
     check.expect(not plain_flops, "chains", "%d flops without scan, such as %s"
@@ -556,6 +558,8 @@ def check_chains(check, level, placed, masters, target):
         check.expect(length > 0, "chains", "%s holds no flops" % scan_in)
         print("chain %s -> %s (%s): %d flops" % (scan_in, scan_out, domain, length))
         lengths.append(length)
+    check.expect(not spare_flops & seen, "chains", "spare flops on chains, such as %s"
+                 % sorted(spare_flops & seen)[:3])
     missing = scan_flops - seen
     check.expect(not missing, "chains", "%d scan flops on no chain, such as %s"
                  % (len(missing), sorted(missing)[:3]))

@@ -427,11 +427,16 @@ def main():
         chains[scan_in] = (out_port, flops, inversions)
     for name, module in sorted(modules.items()):
         flops = {instance for cell, instance, pins in module.instances if FLOP.match(cell)}
+        spares = {instance for instance in flops if instance.startswith("spare_")}
+        flops -= spares
         if not flops:
             continue
         left = flops - design.chained.get(name, set())
         item(not left, "module %s: %d of %d flops on chains%s" % (name, len(flops) - len(left), len(flops),
                                                                    ", such as %s" % sorted(left)[0] if left else ""))
+        if spares:
+            chained = spares & design.chained.get(name, set())
+            item(not chained, "module %s: %d spare flops, %d of them on chains" % (name, len(spares), len(chained)))
 
     # SHIFT
     if chains:
