@@ -15,7 +15,7 @@ help:
 	@echo "make signoff-bench LEVEL=...   lock, design and bench"
 	@echo "make early LEVEL=...           constraints and taps before routing"
 	@echo "make equivalence               placed lane_slice against its RTL"
-	@echo "make checks                    the project's own checks (scan shift, flat timing, budgets, targets)"
+	@echo "make checks                    the project's own checks (scan shift, flat timing, budgets, targets, spares)"
 	@echo "make checks-cases              each own check on its bad input, which must fail"
 	@echo "make ci                        every check that CI runs"
 

@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-# make scan-shift | flat-timing | slice-budgets | targets | xcheck | xcheck-netlist | checks | checks-cases
+# make scan-shift | flat-timing | slice-budgets | targets | xcheck | xcheck-netlist | spare-check | checks | checks-cases
 # Results go to build/checks/. Each script prints a PASS or FAIL line per item and fails on any FAIL.
 
 CHECKS_BUILD := build/checks
@@ -72,6 +72,27 @@ xcheck:
 xcheck-netlist:
 	PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/xcheck_netlist.sh $(XCHECK_NETLIST) "$(XCHECK_PARTITIONS)" $(XCHECK_TB)
 
+# SPARE CELLS
+# Each level's spare groups against their plan in flow/spares, with the list of spares for the hand-off.
+# The top's port buffers stand in its north and south edge rows, which are left out of the reach.
+SPARE_DEF_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.def
+SPARE_NETLIST_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.v
+SPARE_CHAINS_segment_lsu ?= $(TOP_LAYOUT)/scan_chains.rpt
+$(foreach level,$(CHECK_LEVELS),$(eval SPARE_DEF_$(level) ?= build/$(level)/final/$(level).def))
+$(foreach level,$(CHECK_LEVELS),$(eval SPARE_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
+$(foreach level,$(CHECK_LEVELS),$(eval SPARE_CHAINS_$(level) ?= build/$(level)/scan_chains.rpt))
+SPARE_OPTIONS_segment_lsu := --skip-rows 0:2.16,153.9:156.06
+
+.PHONY: spare-check $(foreach level,$(CHECK_LEVELS),spare-check-$(level))
+spare-check: $(foreach level,$(CHECK_LEVELS),spare-check-$(level))
+
+$(foreach level,$(CHECK_LEVELS),spare-check-$(level)): spare-check-%:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@echo "spares $*: table in $(CHECKS_BUILD)/spares/$*.log, list in $(CHECKS_BUILD)/spares/$*.tsv"
+	@python3 scripts/spare_check.py $* --def $(SPARE_DEF_$*) --netlist $(SPARE_NETLIST_$*) --chains $(SPARE_CHAINS_$*) \
+	  --list $(CHECKS_BUILD)/spares/$*.tsv $(SPARE_OPTIONS_$*) > $(CHECKS_BUILD)/spares/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/spares/$*.log || tail -n 5 $(CHECKS_BUILD)/spares/$*.log; exit $$status
+
 # ALL CHECKS
 # Every check runs, whatever the others gave; the flat sessions go four at a time, one thread each.
 .PHONY: checks
@@ -83,6 +104,7 @@ checks:
 	$(MAKE) --no-print-directory targets || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory xcheck-netlist || failed=1; \
+	$(MAKE) --no-print-directory -k spare-check || failed=1; \
 	test $$failed -eq 0
 
 # BAD INPUTS
