@@ -114,6 +114,11 @@ expect_fail = { $(1) > $(CHECKS_BUILD)/cases/$(2).log 2>&1; status=$$?; grep -E 
   if [ $$status -ne 0 ] && grep -q '$(3)' $(CHECKS_BUILD)/cases/$(2).log; then echo "case $(2): failed as intended"; \
   else echo "case $(2): did not fail as intended"; failed=1; fi; }
 
+# The spare check's bad inputs come from a small layout with two groups of four spares: one with an
+# input of g01 left open, one without g01 at all (its four cells and its tie net).
+SPARE_CASE := tests/cases/spare_check
+SPARE_CASE_OPTIONS := --kinds $(SPARE_CASE)/kinds.tsv --plan $(SPARE_CASE)/lane_slice.tsv --min-share 30 --max-share 60
+
 checks-cases:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	@failed=0; \
@@ -135,6 +140,15 @@ checks-cases:
 	sed '/uop_issue_ready\$$_DFF_P_ /,/;/s/\.D([^)]*)/.D()/' $(XCHECK_NETLIST) > $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v; \
 	$(call expect_fail,XCHECK_NETLIST_WORK=$(CHECKS_BUILD)/cases/xcheck_netlist/work PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/xcheck_netlist.sh \
 	  $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v "$(XCHECK_PARTITIONS)" $(XCHECK_TB),xcheck_netlist,uop_issue_ready=x); \
+	rm -rf $(CHECKS_BUILD)/cases/spare_check; mkdir -p $(CHECKS_BUILD)/cases/spare_check; \
+	sed '/spare_lane_slice_g01_inv_x2 /s/\.A([^)]*)/.A()/' $(SPARE_CASE)/lane_slice.v > $(CHECKS_BUILD)/cases/spare_check/open_input.v; \
+	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_OPTIONS) --def $(SPARE_CASE)/lane_slice.def \
+	  --netlist $(CHECKS_BUILD)/cases/spare_check/open_input.v,spare_check_open_input,FAIL spares lane_slice ties: .*spare_lane_slice_g01_inv_x2 A floating); \
+	sed -e '/spare_lane_slice_g01_/d' -e 's/^COMPONENTS 17 ;/COMPONENTS 13 ;/' -e 's/^NETS 12 ;/NETS 11 ;/' \
+	  $(SPARE_CASE)/lane_slice.def > $(CHECKS_BUILD)/cases/spare_check/missing_group.def; \
+	sed '/spare_lane_slice_g01_/d' $(SPARE_CASE)/lane_slice.v > $(CHECKS_BUILD)/cases/spare_check/missing_group.v; \
+	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_OPTIONS) --def $(CHECKS_BUILD)/cases/spare_check/missing_group.def \
+	  --netlist $(CHECKS_BUILD)/cases/spare_check/missing_group.v,spare_check_missing_group,FAIL spares lane_slice groups: .*g01 missing); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	$(call expect_fail,python3 flow/release_gds.py --release 1.0 --record tests/cases/release_gds/wrong_top.sha256,release_gds,FAIL release_gds 1.0 segment_lsu); \
 	test $$failed -eq 0
