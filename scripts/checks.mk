@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-# make scan-shift | flat-timing | slice-budgets | targets | xcheck | xcheck-netlist | checks | checks-cases
+# make scan-shift | flat-timing | slice-budgets | targets | xcheck | xcheck-netlist | spare-check | checks | checks-cases
 # Results go to build/checks/. Each script prints a PASS or FAIL line per item and fails on any FAIL.
 
 CHECKS_BUILD := build/checks
@@ -72,6 +72,27 @@ xcheck:
 xcheck-netlist:
 	PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/xcheck_netlist.sh $(XCHECK_NETLIST) "$(XCHECK_PARTITIONS)" $(XCHECK_TB)
 
+# SPARE CELLS
+# Each level's spare groups against their plan in flow/spares, with the list of spares for the hand-off.
+# The top's port buffers stand in its north and south edge rows, which are left out of the reach.
+SPARE_DEF_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.def
+SPARE_NETLIST_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.v
+SPARE_CHAINS_segment_lsu ?= $(TOP_LAYOUT)/scan_chains.rpt
+$(foreach level,$(CHECK_LEVELS),$(eval SPARE_DEF_$(level) ?= build/$(level)/final/$(level).def))
+$(foreach level,$(CHECK_LEVELS),$(eval SPARE_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
+$(foreach level,$(CHECK_LEVELS),$(eval SPARE_CHAINS_$(level) ?= build/$(level)/scan_chains.rpt))
+SPARE_OPTIONS_segment_lsu := --skip-rows 0:2.16,153.9:156.06
+
+.PHONY: spare-check $(foreach level,$(CHECK_LEVELS),spare-check-$(level))
+spare-check: $(foreach level,$(CHECK_LEVELS),spare-check-$(level))
+
+$(foreach level,$(CHECK_LEVELS),spare-check-$(level)): spare-check-%:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@echo "spares $*: table in $(CHECKS_BUILD)/spares/$*.log, list in $(CHECKS_BUILD)/spares/$*.tsv"
+	@python3 scripts/spare_check.py $* --def $(SPARE_DEF_$*) --netlist $(SPARE_NETLIST_$*) --chains $(SPARE_CHAINS_$*) \
+	  --list $(CHECKS_BUILD)/spares/$*.tsv $(SPARE_OPTIONS_$*) > $(CHECKS_BUILD)/spares/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/spares/$*.log || tail -n 5 $(CHECKS_BUILD)/spares/$*.log; exit $$status
+
 # ALL CHECKS
 # Every check runs, whatever the others gave; the flat sessions go four at a time, one thread each.
 .PHONY: checks
@@ -83,6 +104,7 @@ checks:
 	$(MAKE) --no-print-directory targets || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory xcheck-netlist || failed=1; \
+	$(MAKE) --no-print-directory -k spare-check || failed=1; \
 	test $$failed -eq 0
 
 # BAD INPUTS
@@ -91,6 +113,11 @@ checks:
 expect_fail = { $(1) > $(CHECKS_BUILD)/cases/$(2).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/cases/$(2).log; \
   if [ $$status -ne 0 ] && grep -q '$(3)' $(CHECKS_BUILD)/cases/$(2).log; then echo "case $(2): failed as intended"; \
   else echo "case $(2): did not fail as intended"; failed=1; fi; }
+
+# The spare check's bad inputs come from a small layout with two groups of four spares: one with an
+# input of g01 left open, one without g01 at all (its four cells and its tie net).
+SPARE_CASE := tests/cases/spare_check
+SPARE_CASE_OPTIONS := --kinds $(SPARE_CASE)/kinds.tsv --plan $(SPARE_CASE)/lane_slice.tsv --min-share 30 --max-share 60
 
 checks-cases:
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -113,6 +140,15 @@ checks-cases:
 	sed '/uop_issue_ready\$$_DFF_P_ /,/;/s/\.D([^)]*)/.D()/' $(XCHECK_NETLIST) > $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v; \
 	$(call expect_fail,XCHECK_NETLIST_WORK=$(CHECKS_BUILD)/cases/xcheck_netlist/work PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/xcheck_netlist.sh \
 	  $(CHECKS_BUILD)/cases/xcheck_netlist/segment_lsu.v "$(XCHECK_PARTITIONS)" $(XCHECK_TB),xcheck_netlist,uop_issue_ready=x); \
+	rm -rf $(CHECKS_BUILD)/cases/spare_check; mkdir -p $(CHECKS_BUILD)/cases/spare_check; \
+	sed '/spare_lane_slice_g01_inv_x2 /s/\.A([^)]*)/.A()/' $(SPARE_CASE)/lane_slice.v > $(CHECKS_BUILD)/cases/spare_check/open_input.v; \
+	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_OPTIONS) --def $(SPARE_CASE)/lane_slice.def \
+	  --netlist $(CHECKS_BUILD)/cases/spare_check/open_input.v,spare_check_open_input,FAIL spares lane_slice ties: .*spare_lane_slice_g01_inv_x2 A floating); \
+	sed -e '/spare_lane_slice_g01_/d' -e 's/^COMPONENTS 17 ;/COMPONENTS 13 ;/' -e 's/^NETS 12 ;/NETS 11 ;/' \
+	  $(SPARE_CASE)/lane_slice.def > $(CHECKS_BUILD)/cases/spare_check/missing_group.def; \
+	sed '/spare_lane_slice_g01_/d' $(SPARE_CASE)/lane_slice.v > $(CHECKS_BUILD)/cases/spare_check/missing_group.v; \
+	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_OPTIONS) --def $(CHECKS_BUILD)/cases/spare_check/missing_group.def \
+	  --netlist $(CHECKS_BUILD)/cases/spare_check/missing_group.v,spare_check_missing_group,FAIL spares lane_slice groups: .*g01 missing); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	$(call expect_fail,python3 flow/release_gds.py --release 1.0 --record tests/cases/release_gds/wrong_top.sha256,release_gds,FAIL release_gds 1.0 segment_lsu); \
 	test $$failed -eq 0
