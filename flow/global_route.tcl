@@ -21,6 +21,45 @@ if {[info exists balance_tree_on_routes] && $balance_tree_on_routes} {
   balance_clock_trees
   estimate_parasitics -global_routing
 }
+
+# PARTITION CLOCK PINS
+# On the global routes the top's deep register branches gain more delay
+# than the short branches to the partitions' clock pins, so a partition
+# ends up ahead of the band registers that capture its outputs, and hold
+# repair pays for every bit of it with delay cells in the band. A
+# partition pin more than partition_pin_lead ahead of the mean of the
+# top's own registers at the fast corner gets delay buffers in front of it.
+if {[info exists partition_pin_lead]} {
+  for {set round 0} {$round < 3} {incr round} {
+    set sinks [clock_sinks clk fast]
+    set own {}
+    dict for {pin time} $sinks {
+      if {![string match */clk $pin]} {
+        lappend own $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set early {}
+    dict for {pin time} $sinks {
+      if {[string match */clk $pin] && $mean - $time > $partition_pin_lead} {
+        lappend early $pin
+        puts [format "partition pin %s at %.1f ps, %.1f ps ahead of the registers' mean" $pin $time [expr {$mean - $time}]]
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach pin $early {
+      set name [string map {/ _} $pin]_delay_$round
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_delay_buffer -buffer_name $name -net_name ${name}_net
+    }
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  report_clock_arrivals global_route_pins
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design

@@ -52,9 +52,13 @@ set clock_wire_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-set clock_cluster_size 24
+# Scan links and band paths that cross from one leaf to the next carry the
+# skew between the two, and hold repair pays for each such crossing with
+# delay cells in the crowded band, so the leaves are large.
+set clock_cluster_size 32
 set clock_max_skew 40
 set balance_tree_on_routes 1      ;# again on the global routes, before repair
+set partition_pin_lead 5.0        ;# partition clock pins at most this far ahead of the top's registers
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 40.0
 set trunk_layers M6-M7
