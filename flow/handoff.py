@@ -79,6 +79,7 @@ def main():
         ir = reports / f"{runs[level]}.full" / "ir"
         copies += [(ir / f"{net}.voltage.csv", f"ir/{level}.{net}.voltage.csv") for net in ("VDD", "VSS")]
     copies.append((pathlib.Path("doc") / "budgets.rst", "budgets/budgets.rst"))
+    copies += [(build / "checks" / "spares" / f"{level}.tsv", f"spares/{level}.tsv") for level in LEVELS]
     flat = build / "checks" / "flat"
     for session in FLAT_SESSIONS:
         copies += [(flat / session / f"{kind}.rpt", f"flat_timing/{session}.{kind}.rpt") for kind in ("setup", "hold")]

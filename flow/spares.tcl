@@ -24,7 +24,10 @@ proc read_table {path} {
 set block [ord::get_db_block]
 set spare_dir [file join $flow_dir spares]
 set kinds [read_table [file join $spare_dir kinds.tsv]]
-set regions [read_table [file join $spare_dir $level.tsv]]
+if {![info exists spare_plan]} {
+  set spare_plan [file join $spare_dir $level.tsv]
+}
+set regions [read_table $spare_plan]
 
 # FREE SITES
 # Intervals taken on each row height by fixed cells, macros and hard
@@ -161,7 +164,7 @@ foreach area $regions {
             $inst setLocation $cell_x $row_y
             $inst setPlacementStatus FIRM
             foreach mterm [$master getMTerms] {
-              if {[$mterm getSigType] ne "SIGNAL"} {
+              if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
                 continue
               }
               if {[$mterm getIoType] eq "INPUT" || $kind eq "tie"} {

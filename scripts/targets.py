@@ -157,11 +157,13 @@ def utilization_items(item, designs, sizes, synth):
             continue
         core = area(designs[level]["die"])
         synthesized = 100.0 * sum(sizes[cell] for cell in cells) / core
-        placed = 100.0 * sum(sizes.get(master, 0.0) for name, master, x, y, orientation in designs[level]["components"]
-                             if not PHYSICAL.match(master)) / core
+        placed = [(name, master) for name, master, x, y, orientation in designs[level]["components"]
+                  if not PHYSICAL.match(master)]
+        routed = 100.0 * sum(sizes.get(master, 0.0) for name, master in placed) / core
+        spares = 100.0 * sum(sizes.get(master, 0.0) for name, master in placed if name.startswith("spare_")) / core
         item(abs(synthesized - target) <= UTILIZATION_TOLERANCE,
-             "utilization %s: synthesized cells and macros %.1f %% of the core (%.0f +- %.0f %%), %.1f %% as routed"
-             % (level, synthesized, target, UTILIZATION_TOLERANCE, placed))
+             "utilization %s: synthesized cells and macros %.1f %% of the core (%.0f +- %.0f %%), %.1f %% as routed "
+             "with spares, %.1f %% without" % (level, synthesized, target, UTILIZATION_TOLERANCE, routed, routed - spares))
 
 
 def outline_items(item, designs):
@@ -211,6 +213,12 @@ def slvt_item(item, designs):
                        for level, (slvt_cells, cells) in sorted(counts.items()))
     item(100.0 * slvt / total <= SLVT_MAX, "SLVT: %d of %d cells of the assembly, %.1f %% (at most %.0f %%; %s)"
          % (slvt, total, 100.0 * slvt / total, SLVT_MAX, levels))
+
+    # Cells as placed, tap and fill cells aside, with and without the spares.
+    spares = sum(sum(name.startswith("spare_") for name, master, x, y, orientation in design["components"]
+                     if "_ASAP7_75t_" in master and not PHYSICAL.match(master)) * copies[level]
+                 for level, design in designs.items())
+    print("cells of the assembly: %d as placed with %d spares, %d without" % (total, spares, total - spares))
 
 
 def layer_items(item, designs):
