@@ -77,7 +77,7 @@
       "+test=ordering",
       "+test=rf_stall,done_stall",
       "+test=l2_pressure",
-      "+test=counters,counter_writes",
+      "+test=counters,counter_writes,counter_edges",
       "+test=reset_core,reset_axi",
       "+test=reset_beats,reset_only"
     ]

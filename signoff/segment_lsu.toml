@@ -45,7 +45,7 @@ reason = "the registers are word-aligned 32-bit words, so the two low address bi
 # FAULTS
 [[fault]]
 patch = "tests/cases/faults/counter_wraps.patch"
-fails = "bench:run/test=counters,counter_writes"
+fails = "bench:run/test=counters,counter_writes,counter_edges"
 
 [[fault]]
 patch = "tests/cases/faults/exchange_second_row.patch"

@@ -7,6 +7,7 @@ module l2_slice_model (
   input  int           latency,                // cycles from a read request to its line
   input  int           latency_spread,         // extra random cycles, answers stay in order
   input  int           send_gap_percent,
+  input  logic         send_hold,              // no line sent while set
   input  int           request_stall_percent,
   input  logic         request_hold,           // l2_req_ready low while set
   input  logic         offer,                  // every input active while rst_n is low
@@ -151,7 +152,7 @@ module l2_slice_model (
       sending_taken = 1'b0;
     end
     ready_q <= rst_n && !request_hold && !random.percent(request_stall_percent);
-    if (rst_n && due.size() != 0 && due[0] <= board.cycle && credits > 0 &&
+    if (rst_n && !send_hold && due.size() != 0 && due[0] <= board.cycle && credits > 0 &&
         !random.percent(send_gap_percent)) begin
       void'(due.pop_front());
       send_data = lines.pop_front();

@@ -92,6 +92,7 @@ module segment_lsu_tb;
   int l2_latency;
   int l2_latency_spread;
   int l2_send_gap_percent;
+  logic l2_send_hold;
   int l2_request_stall_percent;
   logic l2_request_hold;
   int read_limit_view;
@@ -127,6 +128,8 @@ module segment_lsu_tb;
   bit before_stall_l2;
   bit before_stall_rf;
   longint done_stall_cycle;                    // edge that ends the latest cycle with a STALL_DONE stall
+  bit edge_log;                                // stall_edges is kept
+  longint stall_edges [6][$];                  // edges that end cycles with a stall of each counter's event
 
   // RESET OBSERVATION
   int core_reset_edges;
@@ -274,6 +277,7 @@ module segment_lsu_tb;
     .latency(l2_latency),
     .latency_spread(l2_latency_spread),
     .send_gap_percent(l2_send_gap_percent),
+    .send_hold(l2_send_hold),
     .request_stall_percent(l2_request_stall_percent),
     .request_hold(l2_request_hold),
     .offer(offer_core),
@@ -430,6 +434,21 @@ module segment_lsu_tb;
       for (int l = 0; l < LANES; l++) begin
         stall_rf = stall_rf | (rf_wr_valid[l] === 1'b1 && !rf_wr_ready[l]);
       end
+      // the stalls of the four counters whose events are seen at the ports
+      if (edge_log) begin
+        if (uop_issue_valid && uop_issue_ready !== 1'b1) begin
+          stall_edges[0].push_back(board.cycle);
+        end
+        if (stall_done) begin
+          stall_edges[1].push_back(board.cycle);
+        end
+        if (stall_l2) begin
+          stall_edges[2].push_back(board.cycle);
+        end
+        if (stall_rf) begin
+          stall_edges[4].push_back(board.cycle);
+        end
+      end
       if (counting) begin
         if (uop_issue_valid && uop_issue_ready !== 1'b1) begin
           seen_issue++;
@@ -539,6 +558,7 @@ module segment_lsu_tb;
     l2_latency = 16;
     l2_latency_spread = 0;
     l2_send_gap_percent = 0;
+    l2_send_hold = 1'b0;
     l2_request_stall_percent = 0;
     l2_request_hold = 1'b0;
     axi_ready_stall_percent = 0;
@@ -1958,6 +1978,642 @@ module segment_lsu_tb;
     clear_counters();
   endtask
 
+  // COUNTER EDGES
+  // One-cycle stalls of each counter's event, placed at chosen clk edges around a counter write and
+  // around a read, with the values that the interface gives (section Stall counters): a stall seen at
+  // the ports in the cycle that ends at edge k is counted at edge k + 1, a write whose later handshake
+  // is taken at cycle w sets its bytes at edges c = w + 3 and c + 1, which count no stall, and a read
+  // whose address is taken at cycle r returns the value after edge r + 1. Each case starts from a
+  // value written with the port idle, so every stall after it is logged or known.
+  localparam int COUNT_DELAY = 1;
+  // STALL_FILL and STALL_RF_RD count waits inside the unit. A line that the L2 slice holds back at edge
+  // k leaves the oldest filling load without a line-buffer row in the cycle that ends at k + 2
+  // (fill_ready at E1, the fill decided at E2; specification, section Pipelines and fixed latencies).
+  // A store beat held back on one lane at edge k is taken to leave the oldest store without that beat
+  // in the cycle that ends at k + 2 as well, behind the slice's input register and its push pulse.
+  localparam int WAIT_DELAY = 2;
+  int issue_lead;                              // edges from a completion stall to the issue stall it causes
+  int edge_waits [6];                          // waits of the internal events before the first line or beat
+
+  function automatic logic [31:0] byte_merge(logic [31:0] value, logic [31:0] data, logic [3:0] strobe);
+    for (int b = 0; b < 4; b++) begin
+      if (strobe[b]) begin
+        value[8 * b +: 8] = data[8 * b +: 8];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] step_count(logic [31:0] value);
+    return (value == 32'hFFFF_FFFF) ? value : value + 32'h1;
+  endfunction
+
+  // The value read with the address taken at read_at. base is the value after edge base_edge; waits
+  // are counted after it and before the write; each stall in stalls (the edge that ends its cycle) is
+  // counted unless the write (written_at >= 0) takes its bytes at that edge.
+  function automatic logic [31:0] counter_text(logic [31:0] base, longint base_edge, longint stalls [$], int waits,
+                                               logic [31:0] data, logic [3:0] strobe, longint written_at,
+                                               longint read_at);
+    logic [31:0] value;
+    longint load_at;
+    longint counted_at;
+    bit loaded;
+    value = base;
+    for (int i = 0; i < waits; i++) begin
+      value = step_count(value);
+    end
+    load_at = written_at + 3;
+    loaded = (written_at < 0);
+    foreach (stalls[i]) begin
+      counted_at = stalls[i] + COUNT_DELAY;
+      if (counted_at > base_edge && counted_at <= read_at + 1) begin
+        if (!loaded && counted_at >= load_at) begin
+          value = byte_merge(value, data, strobe);
+          loaded = 1'b1;
+        end
+        if (written_at < 0 || (counted_at != load_at && counted_at != load_at + 1)) begin
+          value = step_count(value);
+        end
+      end
+    end
+    if (!loaded && read_at + 1 >= load_at) begin
+      value = byte_merge(value, data, strobe);
+    end
+    return value;
+  endfunction
+
+  task automatic until_edge(longint edge_at, string what);
+    if (board.cycle > edge_at) begin
+      board.error($sformatf("%s: edge %0d has passed (cycle %0d)", what, edge_at, board.cycle));
+    end
+    while (board.cycle < edge_at) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // STREAMS
+  // Each stream keeps its counter's event quiet from edge first on, so that one stall can be placed at
+  // any edge from first + 1 to first + 6. first is an axi_aclk edge, and the task returns early enough
+  // for place_stall to reach every one of them.
+  task automatic edge_stream(int counter, output longint first);
+    quiet_ports();
+    @(posedge axi_aclk);
+    case (counter)
+      0: begin
+        // the intake fills behind a held completion port, then runs with one entry free
+        done_hold = 1'b1;
+        for (int i = 0; i < 48; i++) begin
+          issue(uop_word(0, 1, 0, 0, 48'hE4_0000 + 48'(i), i));
+        end
+        axi_clock(24);
+        done_hold = 1'b0;
+        first = board.cycle + 6;
+      end
+      1: begin
+        start_completion_stream(24, 48'hE4_4000);
+        @(posedge axi_aclk);
+        first = board.cycle;
+      end
+      2: begin
+        l2_latency = 40;
+        issue(full_uop(0, 3, 0, 48'hE4_8000));
+        issue(full_uop(0, 3, 1, 48'hE4_C000));
+        while (l2_req_valid !== 1'b1) begin
+          @(posedge clk);
+        end
+        @(posedge axi_aclk);
+        first = board.cycle;
+      end
+      3: begin
+        issue(full_uop(0, 2, 0, 48'hE5_0000));
+        while (l2_rd_valid !== 1'b1) begin
+          @(posedge clk);
+        end
+        first = board.cycle + (axi_aclk ? 2 : 3);
+      end
+      4: begin
+        write_hold[0] = 1'b1;
+        issue(full_uop(0, 2, 0, 48'hE5_4000));
+        issue(full_uop(0, 2, 1, 48'hE5_8000));
+        axi_clock(45);
+        write_hold[0] = 1'b0;
+        first = board.cycle + 2;
+      end
+      default: begin
+        for (int l = 0; l < LANES; l++) begin
+          read_hold[l] = 1'b1;
+        end
+        issue(full_uop(1, 3, 0, 48'hE5_C000));
+        axi_clock(15);
+        for (int l = 0; l < LANES; l++) begin
+          read_hold[l] = 1'b0;
+        end
+        first = board.cycle + 4;
+      end
+    endcase
+  endtask
+
+  task automatic edge_drain(int counter);
+    quiet_ports();
+    drain({counter_names[counter], " edge stream"}, 3000);
+  endtask
+
+  // A one-cycle stall whose cycle ends at edge stall_at: a held ready, a completion stall issue_lead edges
+  // ahead for STALL_ISSUE, and a line or a lane-2 store beat held back WAIT_DELAY edges ahead for the
+  // internal events, which are logged here.
+  task automatic place_stall(int counter, longint stall_at);
+    longint hold_at;
+    bit prior;
+    bit held;
+    bit later;
+    hold_at = stall_at;
+    if (counter == 0) begin
+      hold_at = stall_at - longint'(issue_lead);
+    end else if (counter == 3 || counter == 5) begin
+      hold_at = stall_at - WAIT_DELAY;
+    end
+    until_edge(hold_at - 1, {counter_names[counter], " stall"});
+    prior = (counter == 3) ? (l2_rd_valid === 1'b1) : (rf_rd_valid[2] && rf_rd_ready[2] === 1'b1);
+    case (counter)
+      0, 1: done_hold = 1'b1;
+      2: l2_request_hold = 1'b1;
+      3: l2_send_hold = 1'b1;
+      4: write_hold[0] = 1'b1;
+      default: read_hold[2] = 1'b1;
+    endcase
+    @(posedge clk);
+    held = (counter == 3) ? (l2_rd_valid === 1'b1) : (rf_rd_valid[2] && rf_rd_ready[2] === 1'b1);
+    if (counter == 5) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (l != 2 && !(rf_rd_valid[l] && rf_rd_ready[l] === 1'b1)) begin
+          board.error($sformatf("STALL_RF_RD stream: lane %0d took no store beat at cycle %0d", l, board.cycle));
+        end
+      end
+    end
+    done_hold = 1'b0;
+    l2_request_hold = 1'b0;
+    l2_send_hold = 1'b0;
+    write_hold[0] = 1'b0;
+    read_hold[2] = 1'b0;
+    @(posedge clk);
+    later = (counter == 3) ? (l2_rd_valid === 1'b1) : (rf_rd_valid[2] && rf_rd_ready[2] === 1'b1);
+    if (counter == 3 || counter == 5) begin
+      stall_edges[counter].push_back(stall_at);
+      if (!prior || held || !later) begin
+        board.error($sformatf("%s stream: %s at cycles %0d to %0d: %b %b %b, wanted 1 0 1", counter_names[counter],
+                              (counter == 3) ? "lines" : "lane 2 store beats", hold_at - 1, hold_at + 1, prior,
+                              held, later));
+      end
+    end
+  endtask
+
+  function automatic bit stall_logged(int counter, longint stall_at);
+    longint stalls [$];
+    stalls = stall_edges[counter];
+    foreach (stalls[i]) begin
+      if (stalls[i] == stall_at) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The stall of a case is the only one of its event from first + 1 to first + 9.
+  task automatic expect_placed(int counter, longint first, longint stall_at);
+    longint stalls [$];
+    int seen;
+    stalls = stall_edges[counter];
+    seen = 0;
+    foreach (stalls[i]) begin
+      if (stalls[i] > first && stalls[i] <= first + 9) begin
+        seen++;
+        if (stalls[i] != stall_at) begin
+          seen += 100;
+        end
+      end
+    end
+    if (seen != 1) begin
+      board.error($sformatf("%s stream: stalls from cycle %0d to %0d other than the one placed at %0d",
+                            counter_names[counter], first + 1, first + 9, stall_at));
+    end
+  endtask
+
+  task automatic expect_edge_value(int counter, logic [31:0] value, logic [31:0] base, longint base_edge,
+                                   logic [31:0] data, logic [3:0] strobe, longint written_at, longint stall_at);
+    logic [31:0] expected;
+    expected = counter_text(base, base_edge, stall_edges[counter], edge_waits[counter], data, strobe, written_at,
+                            taken_read_cycle);
+    if (value === expected) begin
+      return;
+    end
+    if (written_at < 0) begin
+      board.error($sformatf("%s reads %h, read at cycle %0d, expected %h: %h written before, one stall in the cycle ending at %0d",
+                            counter_names[counter], value, taken_read_cycle, expected, base, stall_at));
+    end else begin
+      board.error($sformatf("%s reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d, one stall in the cycle ending at %0d",
+                            counter_names[counter], value, taken_read_cycle, expected, data, base, strobe, written_at,
+                            stall_at));
+    end
+  endtask
+
+  // Starts a case from a value written with the port idle.
+  task automatic edge_base(int counter, logic [31:0] base, output longint base_edge);
+    stall_edges[counter].delete();
+    edge_log = 1'b1;
+    axi_write(counter_offsets[counter], base);
+    base_edge = taken_write_cycle() + 4;
+  endtask
+
+  // The same stream with no stall and no write counts the waits of an internal event before its first
+  // line or beat arrives, which the cases then add to their base.
+  task automatic count_edge_waits(int counter);
+    logic [31:0] value;
+    longint base_edge;
+    longint first;
+    edge_waits[counter] = 0;
+    edge_base(counter, 32'h0, base_edge);
+    edge_stream(counter, first);
+    edge_drain(counter);
+    axi_read(counter_offsets[counter], value);
+    edge_waits[counter] = int'(value);
+    $display("counter_edges: %s counts %0d waits in its stream before the first %s", counter_names[counter], value,
+             (counter == 3) ? "line" : "beat");
+    if (value > 32'd200) begin
+      board.error($sformatf("%s counts %0d waits in its stream with no stall placed", counter_names[counter], value));
+    end
+  endtask
+
+  // A completion stall in the issue stream fills the intake, and the issue port stalls some edges later.
+  task automatic measure_issue_lead();
+    longint stalls [$];
+    longint base_edge;
+    longint first;
+    edge_base(0, 32'h0, base_edge);
+    issue_lead = 0;
+    edge_stream(0, first);
+    place_stall(1, first + 2);
+    clock(10);
+    stalls = stall_edges[0];
+    foreach (stalls[i]) begin
+      if (stalls[i] > first && issue_lead == 0) begin
+        issue_lead = int'(stalls[i] - (first + 2));
+      end
+    end
+    $display("counter_edges: an issue stall follows a completion stall by %0d edges", issue_lead);
+    if (issue_lead < 1 || issue_lead > 4) begin
+      board.error($sformatf("a completion stall at cycle %0d caused an issue stall %0d edges later, wanted 1 to 4",
+                            first + 2, issue_lead));
+      issue_lead = 3;
+    end
+    edge_drain(0);
+    edge_log = 1'b0;
+  endtask
+
+  // WRITE AGAINST ONE STALL, EACH COUNTER
+  // The write is taken at cycle w = first + 2 and takes its bytes at edges c = w + 3 and c + 1. One stall
+  // falls in the cycle that ends at c - 2 (counted before the write, seen in the byte that the write
+  // keeps), c - 1 or c (lost) or c + 1 (counted after it). The read is taken one axi_aclk edge after the
+  // write, returning the value after edge c, or two edges after it, returning the value after c + 2.
+  task automatic check_write_edges(int counter);
+    logic [31:0] base;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0] strobe;
+    longint base_edge;
+    longint first;
+    longint stall_at;
+    longint written_at;
+    int offset;
+    for (int shift = -2; shift <= 1; shift++) begin
+      for (int keep = 0; keep < 2; keep++) begin
+        strobe = keep ? 4'b1110 : 4'b1111;
+        offset = keep ? 1 : 2;
+        base = 32'h0246_8A40 + 32'(counter << 24) + 32'(keep << 12);
+        data = 32'h9D5B_3780 + 32'(counter << 16) + 32'(8 * (shift + 2) + 2 * keep);
+        edge_base(counter, base, base_edge);
+        edge_stream(counter, first);
+        stall_at = first + 5 + shift;
+        fork
+          begin
+            until_edge(first, {counter_names[counter], " write"});
+            write_and_read(counter, data, offset, value, strobe);
+          end
+          place_stall(counter, stall_at);
+        join
+        written_at = taken_write_cycle();
+        if (written_at != first + 2) begin
+          board.error($sformatf("write to %s taken at cycle %0d, expected %0d", counter_names[counter], written_at,
+                                first + 2));
+        end
+        expect_edge_value(counter, value, base, base_edge, data, strobe, written_at, stall_at);
+        edge_drain(counter);
+        axi_read(counter_offsets[counter], value);
+        expect_edge_value(counter, value, base, base_edge, data, strobe, written_at, stall_at);
+        if (counter != 3 && counter != 5) begin
+          expect_placed(counter, first, stall_at);
+        end
+        edge_log = 1'b0;
+      end
+    end
+  endtask
+
+  // READ AGAINST ONE STALL, EACH COUNTER
+  // The read's address is taken at cycle r = first + 2, and one stall falls in the cycle that ends at
+  // r - 1 or r (counted in the value read) or r + 1 or r + 2 (not yet).
+  task automatic check_read_edges(int counter);
+    logic [31:0] base;
+    logic [31:0] value;
+    longint base_edge;
+    longint first;
+    longint stall_at;
+    for (int shift = -1; shift <= 2; shift++) begin
+      base = 32'h1357_9B00 + 32'(counter << 20) + 32'(shift + 1);
+      edge_base(counter, base, base_edge);
+      edge_stream(counter, first);
+      stall_at = first + 2 + shift;
+      fork
+        begin
+          until_edge(first, {counter_names[counter], " read"});
+          axi_read(counter_offsets[counter], value);
+        end
+        place_stall(counter, stall_at);
+      join
+      if (taken_read_cycle != first + 2) begin
+        board.error($sformatf("read of %s taken at cycle %0d, expected %0d", counter_names[counter], taken_read_cycle,
+                              first + 2));
+      end
+      expect_edge_value(counter, value, base, base_edge, 32'h0, 4'h0, -1, stall_at);
+      edge_drain(counter);
+      axi_read(counter_offsets[counter], value);
+      expect_edge_value(counter, value, base, base_edge, 32'h0, 4'h0, -1, stall_at);
+      if (counter != 3 && counter != 5) begin
+        expect_placed(counter, first, stall_at);
+      end
+      edge_log = 1'b0;
+    end
+  endtask
+
+  // ONE STROBE BIT AGAINST A RUNNING STALL, EACH COUNTER
+  // Under a stall that lasts from before the base write to after the last read, every edge counts but
+  // the two of each write (STALL_FILL's stall is its load's wait of 200 cycles for its first line). The write sets the byte of its strobe bit alone, and the other bytes go on
+  // from the count that they held, with carries into and out of the written byte, up to the top.
+  task automatic check_strobes_under_stall();
+    logic [31:0] bases [4] = '{32'h1357_9B00, 32'h2468_ACF0, 32'h0A0B_FFF0, 32'h00FF_FFF0};
+    logic [31:0] datas [4] = '{32'h5A5A_5AF8, 32'h3C3C_FF3C, 32'hC3FF_C3C3, 32'hFF96_9696};
+    longint stalls [$];
+    logic [31:0] value;
+    longint base_edge;
+    longint written_at;
+    for (int c = 0; c < 6; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        // two strobe bits a stall, so that STALL_FILL's load is still waiting for its first line
+        if (b % 2 == 0) begin
+          start_stall(c);
+        end
+        edge_base(c, bases[b], base_edge);
+        write_and_read(c, datas[b], 1, value, 4'(1 << b));
+        written_at = taken_write_cycle();
+        // a stall in every cycle from the base write to the read
+        stalls.delete();
+        for (longint k = base_edge - 4; k <= taken_read_cycle; k++) begin
+          stalls.push_back(k);
+        end
+        expect_strobe_value(c, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
+        clock(24);
+        axi_read(counter_offsets[c], value);
+        for (longint k = stalls[stalls.size() - 1] + 1; k <= taken_read_cycle; k++) begin
+          stalls.push_back(k);
+        end
+        expect_strobe_value(c, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
+        // the counters whose stall the bench sees must have stalled in every one of those cycles
+        if (c != 3 && c != 5) begin
+          foreach (stalls[i]) begin
+            if (stalls[i] >= base_edge && !stall_logged(c, stalls[i])) begin
+              board.error($sformatf("%s: no stall at cycle %0d under the running stall", counter_names[c], stalls[i]));
+              break;
+            end
+          end
+        end
+        edge_log = 1'b0;
+        if (b % 2 == 1) begin
+          end_stall($sformatf("%s written by single strobe bits", counter_names[c]));
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_strobe_value(int counter, logic [31:0] value, logic [31:0] base, longint base_edge,
+                                     longint stalls [$], logic [31:0] data, logic [3:0] strobe, longint written_at);
+    logic [31:0] expected;
+    expected = counter_text(base, base_edge, stalls, 0, data, strobe, written_at, taken_read_cycle);
+    if (value !== expected) begin
+      board.error($sformatf("%s reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d under a running stall",
+                            counter_names[counter], value, taken_read_cycle, expected, data, base, strobe, written_at));
+    end
+  endtask
+
+  // PARTIAL WRITES AROUND A RESET OF THE CLK DOMAIN
+  // As check_write_in_core_reset, with partial strobes over a counter that holds a value, and a read
+  // taken one axi_aclk edge after the write (the value after edge c). rst_n is first sampled low at
+  // edge e and high at edge f, and the counter is reset at edges e + 2 to f + 1, where the reset wins
+  // over the write. The bytes that a write keeps come from the counter as it is at its edge.
+  function automatic logic [31:0] core_reset_text(logic [31:0] base, logic [31:0] data, logic [3:0] strobe,
+                                                  longint written_at, longint low_at, longint high_at,
+                                                  longint read_at);
+    logic [31:0] value;
+    value = base;
+    for (longint k = written_at + 3; k <= read_at + 1; k++) begin
+      if (k >= low_at + 2 && (high_at < low_at || k <= high_at + 1)) begin
+        value = 32'h0;
+      end else if (k <= written_at + 4) begin
+        value = byte_merge(value, data, strobe);
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic check_partial_write_in_core_reset();
+    logic [3:0] strobes [8] = '{4'b0101, 4'b1010, 4'b0110, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1001};
+    logic [31:0] base;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint started;
+    longint written_at;
+
+    // rst_n falls under a write: the write's edges before e + 2 set its bytes over the counter's value
+    for (int lead = 1; lead <= 3; lead++) begin
+      base = 32'h6C00_5A00 + 32'(lead);
+      data = 32'h93A7_C1E5 + 32'(lead << 8);
+      axi_write(STALL_DONE, base);
+      @(posedge axi_aclk);
+      started = board.cycle;
+      fork
+        write_and_read(1, data, 1, value, strobes[lead - 1]);
+        begin
+          clock(lead);
+          @(negedge clk);
+          core_reset_request = 1'b1;
+          board.to_issue.delete();
+        end
+      join
+      written_at = taken_write_cycle();
+      expected = core_reset_text(base, data, strobes[lead - 1], written_at, core_low_cycle, -1, taken_read_cycle);
+      if (written_at != started + 2 || core_low_cycle != started + longint'(lead) + 2 || value !== expected) begin
+        board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d, rst_n first low at %0d",
+                              value, taken_read_cycle, expected, data, base, strobes[lead - 1], written_at,
+                              core_low_cycle));
+      end
+      clock(4);
+      axi_read(STALL_DONE, value);
+      if (rst_n !== 1'b0 || value !== 32'h0) begin
+        board.error($sformatf("STALL_DONE reads %h in reset (rst_n %b) after a write of %h with strobe %b at cycle %0d",
+                              value, rst_n, data, strobes[lead - 1], written_at));
+      end
+      @(negedge clk);
+      core_reset_request = 1'b0;
+      clock(10);
+      axi_expect(STALL_DONE, 32'h0);
+    end
+
+    // rst_n rises under a write: the kept bytes are those of the reset counter, and a write whose later
+    // edge is f + 2 or after sets its bytes. With lag 1 the write's first edge is f + 2, the first after
+    // the reset, and the read samples after it.
+    for (int lag = 1; lag <= 5; lag++) begin
+      base = 32'h7E00_0000 + 32'(lag);
+      data = 32'hB4C3_D2E1 + 32'(lag << 16);
+      axi_write(STALL_DONE, base);
+      @(negedge clk);
+      core_reset_request = 1'b1;
+      board.to_issue.delete();
+      clock(8);
+      @(posedge axi_aclk);
+      started = board.cycle;
+      fork
+        write_and_read(1, data, 1, value, strobes[2 + lag]);
+        begin
+          clock(lag);
+          @(negedge clk);
+          core_reset_request = 1'b0;
+        end
+      join
+      written_at = taken_write_cycle();
+      expected = core_reset_text(32'h0, data, strobes[2 + lag], written_at, core_low_cycle, core_high_cycle,
+                                 taken_read_cycle);
+      if (written_at != started + 2 || core_high_cycle != written_at + longint'(lag) || value !== expected) begin
+        board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written with strobe %b at cycle %0d, rst_n first high at %0d",
+                              value, taken_read_cycle, expected, data, strobes[2 + lag], written_at, core_high_cycle));
+      end
+      clock(10);
+      axi_read(STALL_DONE, value);
+      expected = core_reset_text(32'h0, data, strobes[2 + lag], written_at, core_low_cycle, core_high_cycle,
+                                 taken_read_cycle);
+      $display("counter_edges: strobe %b written at cycle %0d, rst_n first high at %0d, STALL_DONE %h",
+               strobes[2 + lag], written_at, core_high_cycle, value);
+      if (value !== expected) begin
+        board.error($sformatf("STALL_DONE reads %h after a write of %h with strobe %b taken at cycle %0d, rst_n first high at %0d, expected %h",
+                              value, data, strobes[2 + lag], written_at, core_high_cycle, expected));
+      end
+    end
+  endtask
+
+  // PARTIAL WRITES IN FLIGHT AS AXI_ARESETN FALLS
+  // The cases of check_write_in_axi_reset with partial strobes on STALL_L2_REQ: a write that is kept sets
+  // the bytes of its strobe over the counter's value, one that is dropped changes nothing. After each
+  // reset the first write that the port can take (two axi_aclk edges after the first high sample) sets
+  // some bytes of STALL_RF_RD, and a read of STALL_L2_REQ is taken at the same edge.
+  task automatic check_partial_write_in_axi_reset();
+    int leads [7] = '{1, 2, 0, 1, 2, 1, 1};
+    int address_delays [7] = '{0, 0, 0, 0, 0, 3, 0};
+    int data_delays [7] = '{0, 0, 0, 1, 1, 0, 3};
+    bit kept [7] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    logic [3:0] strobes [7] = '{4'b0001, 4'b1000, 4'b0110, 4'b1001, 4'b0100, 4'b0010, 4'b1011};
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] first_base;
+    logic [31:0] first_data;
+    logic [1:0] response;
+    bit completed;
+    bit both_taken;
+    bit rule_kept;
+    longint started;
+    longint address_at;
+    longint data_at;
+    foreach (leads[i]) begin
+      previous = 32'h1E2D_3C4B + 32'(i << 4);
+      written = 32'hE1D2_C3B4 - 32'(i);
+      first_base = 32'h0F0E_0D0C + 32'(i << 24);
+      first_data = 32'hA5C3_E1F7 ^ 32'(i);
+      axi_write(STALL_L2_REQ, previous);
+      axi_write(STALL_RF_RD, first_base);
+      @(negedge axi_aclk);
+      started = board.cycle;
+      fork
+        u_axi.write(STALL_L2_REQ, written, strobes[i], response, completed, address_delays[i], data_delays[i]);
+        begin
+          repeat (leads[i]) @(negedge axi_aclk);
+          axi_reset_request = 1'b1;
+          read_limit_view = 64;
+        end
+      join
+      address_at = (taken_address_cycle > started) ? taken_address_cycle : -1;
+      data_at = (taken_data_cycle > started) ? taken_data_cycle : -1;
+      both_taken = address_at > 0 && data_at > 0;
+      rule_kept = both_taken && taken_write_cycle() + 2 <= axi_low_cycle;
+      if (rule_kept != kept[i]) begin
+        board.error($sformatf("axi_aresetn partial case %0d: AW taken at cycle %0d, W at %0d, axi_aresetn first low at %0d",
+                              i, address_at, data_at, axi_low_cycle));
+      end
+      axi_clock(3);
+      @(negedge axi_aclk);
+      axi_reset_request = 1'b0;
+      fork
+        axi_write(STALL_RF_RD, first_data, strobes[6 - i]);
+        axi_read(STALL_L2_REQ, value);
+      join
+      if (taken_write_cycle() != axi_high_cycle + 4 || taken_read_cycle != axi_high_cycle + 4) begin
+        board.error($sformatf("first write and read after axi_aresetn taken at cycles %0d and %0d, axi_aresetn first high at %0d",
+                              taken_write_cycle(), taken_read_cycle, axi_high_cycle));
+      end
+      counting = 1'b1;
+      config_limit = 64;
+      expected = rule_kept ? byte_merge(previous, written, strobes[i]) : previous;
+      $display("counter_edges: strobe %b, AW taken at cycle %0d, W at %0d, axi_aresetn first low at %0d, STALL_L2_REQ %h",
+               strobes[i], address_at, data_at, axi_low_cycle, value);
+      if (value !== expected) begin
+        board.error($sformatf("STALL_L2_REQ reads %h in the first cycle after axi_aresetn, expected %h: %h written over %h with strobe %b, handshakes at cycles %0d and %0d, axi_aresetn first low at %0d",
+                              value, expected, written, previous, strobes[i], address_at, data_at, axi_low_cycle));
+      end
+      axi_expect(STALL_L2_REQ, expected);
+      axi_expect(STALL_RF_RD, byte_merge(first_base, first_data, strobes[6 - i]));
+    end
+  endtask
+
+  // The edges of STALL_ISSUE, STALL_DONE, STALL_FILL and STALL_RF_RD, whose events the top's own ports
+  // and sequencer see, single strobe bits under a running stall of each counter, and partial writes
+  // around a reset of each domain alone.
+  task automatic test_counter_edges();
+    int counters [4] = '{0, 1, 3, 5};
+    quiet_ports();
+    clock(20);
+    clear_counters();
+    edge_waits = '{0, 0, 0, 0, 0, 0};
+    measure_issue_lead();
+    count_edge_waits(3);
+    count_edge_waits(5);
+    foreach (counters[i]) begin
+      check_write_edges(counters[i]);
+      check_read_edges(counters[i]);
+    end
+    check_strobes_under_stall();
+    check_partial_write_in_core_reset();
+    check_partial_write_in_axi_reset();
+    quiet_ports();
+    clear_counters();
+  endtask
+
   // RESET OF THE CLK DOMAIN IN MID-TRAFFIC
   task automatic test_reset_core();
     logic [47:0] region;
@@ -2180,6 +2836,7 @@ module segment_lsu_tb;
     before_stall_l2 = 1'b0;
     before_stall_rf = 1'b0;
     done_stall_cycle = 0;
+    edge_log = 1'b0;
     config_limit = 64;
     read_limit_view = 64;
     core_low_cycle = 0;
@@ -2232,6 +2889,7 @@ module segment_lsu_tb;
           test_counters();
         end
         "counter_writes": test_counter_writes();
+        "counter_edges": test_counter_edges();
         "reset_core": test_reset_core();
         "reset_axi": test_reset_axi();
         "reset_beats": test_reset_beats();
