@@ -2008,36 +2008,34 @@ module segment_lsu_tb;
     return (value == 32'hFFFF_FFFF) ? value : value + 32'h1;
   endfunction
 
-  // The value read with the address taken at read_at. base is the value after edge base_edge; waits
-  // are counted after it and before the write; each stall in stalls (the edge that ends its cycle) is
-  // counted unless the write (written_at >= 0) takes its bytes at that edge.
-  function automatic logic [31:0] counter_text(logic [31:0] base, longint base_edge, longint stalls [$], int waits,
-                                               logic [31:0] data, logic [3:0] strobe, longint written_at,
-                                               longint read_at);
+  // The value read with the address taken at read_at, edge by edge. base is the value after edge
+  // base_edge, and waits are counted right after it. A stall in stalls (the edge that ends its cycle)
+  // is counted COUNT_DELAY edges later. A write (written_at >= 0) sets its bytes at its two edges, and
+  // rst_n, first sampled low at low_at (>= 0) and high at high_at, resets the counter at edges
+  // low_at + 2 to high_at + 1 (to the end if high_at < low_at), winning over the write.
+  function automatic logic [31:0] counter_rules(logic [31:0] base, longint base_edge, longint stalls [$], int waits,
+                                                logic [31:0] data, logic [3:0] strobe, longint written_at,
+                                                longint low_at, longint high_at, longint read_at);
     logic [31:0] value;
     longint load_at;
-    longint counted_at;
-    bit loaded;
+    int next;
     value = base;
     for (int i = 0; i < waits; i++) begin
       value = step_count(value);
     end
     load_at = written_at + 3;
-    loaded = (written_at < 0);
-    foreach (stalls[i]) begin
-      counted_at = stalls[i] + COUNT_DELAY;
-      if (counted_at > base_edge && counted_at <= read_at + 1) begin
-        if (!loaded && counted_at >= load_at) begin
-          value = byte_merge(value, data, strobe);
-          loaded = 1'b1;
-        end
-        if (written_at < 0 || (counted_at != load_at && counted_at != load_at + 1)) begin
-          value = step_count(value);
-        end
+    next = 0;
+    for (longint k = base_edge + 1; k <= read_at + 1; k++) begin
+      while (next < stalls.size() && stalls[next] + COUNT_DELAY < k) begin
+        next++;
       end
-    end
-    if (!loaded && read_at + 1 >= load_at) begin
-      value = byte_merge(value, data, strobe);
+      if (low_at >= 0 && k >= low_at + 2 && (high_at < low_at || k <= high_at + 1)) begin
+        value = 32'h0;
+      end else if (written_at >= 0 && (k == load_at || k == load_at + 1)) begin
+        value = byte_merge(value, data, strobe);
+      end else if (next < stalls.size() && stalls[next] + COUNT_DELAY == k) begin
+        value = step_count(value);
+      end
     end
     return value;
   endfunction
@@ -2178,6 +2176,13 @@ module segment_lsu_tb;
     return 1'b0;
   endfunction
 
+  task automatic expect_only_stall(int counter, longint stall_at);
+    if (stall_edges[counter].size() != 1 || !stall_logged(counter, stall_at)) begin
+      board.error($sformatf("%s: %0d stalls logged, wanted one in the cycle ending at %0d", counter_names[counter],
+                            stall_edges[counter].size(), stall_at));
+    end
+  endtask
+
   // The stall of a case is the only one of its event from first + 1 to first + 9.
   task automatic expect_placed(int counter, longint first, longint stall_at);
     longint stalls [$];
@@ -2201,8 +2206,8 @@ module segment_lsu_tb;
   task automatic expect_edge_value(int counter, logic [31:0] value, logic [31:0] base, longint base_edge,
                                    logic [31:0] data, logic [3:0] strobe, longint written_at, longint stall_at);
     logic [31:0] expected;
-    expected = counter_text(base, base_edge, stall_edges[counter], edge_waits[counter], data, strobe, written_at,
-                            taken_read_cycle);
+    expected = counter_rules(base, base_edge, stall_edges[counter], edge_waits[counter], data, strobe, written_at, -1,
+                             -1, taken_read_cycle);
     if (value === expected) begin
       return;
     end
@@ -2354,102 +2359,117 @@ module segment_lsu_tb;
   endtask
 
   // ONE STROBE BIT AGAINST A RUNNING STALL, EACH COUNTER
-  // Under a stall that lasts from before the base write to after the last read, every edge counts but
-  // the two of each write (STALL_FILL's stall is its load's wait of 200 cycles for its first line). The write sets the byte of its strobe bit alone, and the other bytes go on
-  // from the count that they held, with carries into and out of the written byte, up to the top.
-  task automatic check_strobes_under_stall();
+  // Under a stall that lasts from before the base write to after the second read, every edge counts
+  // but the two of each write. The write sets the byte of its strobe bit alone, and the other bytes go
+  // on from the count that they held, with carries into and out of the written byte, up to the top.
+  // Each stall carries two strobe bits (STALL_FILL's is its load's wait of 200 cycles for its first
+  // line), and a last read after its end shows the edge at which its last stall was counted. The
+  // stalls of the four counters that the bench sees at the ports are those of the log, which must hold
+  // every cycle up to the second read; those of STALL_FILL and STALL_RF_RD last up to WAIT_DELAY - 1
+  // edges after the line or lane-2 beat that ends them.
+  task automatic check_strobes_under_stall(int counter);
     logic [31:0] bases [4] = '{32'h1357_9B00, 32'h2468_ACF0, 32'h0A0B_FFF0, 32'h00FF_FFF0};
     logic [31:0] datas [4] = '{32'h5A5A_5AF8, 32'h3C3C_FF3C, 32'hC3FF_C3C3, 32'hFF96_9696};
     longint stalls [$];
     logic [31:0] value;
     longint base_edge;
     longint written_at;
-    for (int c = 0; c < 6; c++) begin
-      for (int b = 0; b < 4; b++) begin
-        // two strobe bits a stall, so that STALL_FILL's load is still waiting for its first line
-        if (b % 2 == 0) begin
-          start_stall(c);
-        end
-        edge_base(c, bases[b], base_edge);
-        write_and_read(c, datas[b], 1, value, 4'(1 << b));
+    longint ended_at;
+    int b;
+    for (int pair = 0; pair < 2; pair++) begin
+      start_stall(counter);
+      for (int i = 0; i < 2; i++) begin
+        b = 2 * pair + i;
+        edge_base(counter, bases[b], base_edge);
+        write_and_read(counter, datas[b], 1, value, 4'(1 << b));
         written_at = taken_write_cycle();
-        // a stall in every cycle from the base write to the read
-        stalls.delete();
-        for (longint k = base_edge - 4; k <= taken_read_cycle; k++) begin
-          stalls.push_back(k);
-        end
-        expect_strobe_value(c, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
+        running_stalls(counter, base_edge, taken_read_cycle, stalls);
+        expect_strobe_value(counter, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
         clock(24);
-        axi_read(counter_offsets[c], value);
-        for (longint k = stalls[stalls.size() - 1] + 1; k <= taken_read_cycle; k++) begin
-          stalls.push_back(k);
-        end
-        expect_strobe_value(c, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
-        // the counters whose stall the bench sees must have stalled in every one of those cycles
-        if (c != 3 && c != 5) begin
-          foreach (stalls[i]) begin
-            if (stalls[i] >= base_edge && !stall_logged(c, stalls[i])) begin
-              board.error($sformatf("%s: no stall at cycle %0d under the running stall", counter_names[c], stalls[i]));
-              break;
-            end
-          end
-        end
-        edge_log = 1'b0;
-        if (b % 2 == 1) begin
-          end_stall($sformatf("%s written by single strobe bits", counter_names[c]));
-        end
+        axi_read(counter_offsets[counter], value);
+        running_stalls(counter, base_edge, taken_read_cycle, stalls);
+        expect_strobe_value(counter, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
       end
+      // the stall ends
+      if (counter == 3) begin
+        while (l2_rd_valid !== 1'b1) begin
+          @(posedge clk);
+        end
+        ended_at = board.cycle + WAIT_DELAY - 1;
+      end else if (counter == 5) begin
+        read_hold[2] = 1'b0;
+        while (!(rf_rd_valid[2] && rf_rd_ready[2] === 1'b1)) begin
+          @(posedge clk);
+        end
+        ended_at = board.cycle + WAIT_DELAY - 1;
+      end
+      end_stall($sformatf("%s written by single strobe bits", counter_names[counter]));
+      axi_read(counter_offsets[counter], value);
+      if (counter == 3 || counter == 5) begin
+        running_stalls(counter, base_edge, ended_at, stalls);
+      end else begin
+        stalls = stall_edges[counter];
+      end
+      expect_strobe_value(counter, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
+      edge_log = 1'b0;
+    end
+  endtask
+
+  // The stalls of a running stall up to edge last: for the four counters seen at the ports, the log,
+  // which must hold every edge from base_edge - 2 on; for the others, every edge.
+  task automatic running_stalls(int counter, longint base_edge, longint last, output longint stalls [$]);
+    stalls.delete();
+    for (longint k = base_edge - 2; k <= last; k++) begin
+      if (counter != 3 && counter != 5 && !stall_logged(counter, k)) begin
+        board.error($sformatf("%s: no stall at cycle %0d under the running stall", counter_names[counter], k));
+        break;
+      end
+      stalls.push_back(k);
     end
   endtask
 
   task automatic expect_strobe_value(int counter, logic [31:0] value, logic [31:0] base, longint base_edge,
                                      longint stalls [$], logic [31:0] data, logic [3:0] strobe, longint written_at);
     logic [31:0] expected;
-    expected = counter_text(base, base_edge, stalls, 0, data, strobe, written_at, taken_read_cycle);
+    expected = counter_rules(base, base_edge, stalls, 0, data, strobe, written_at, -1, -1, taken_read_cycle);
     if (value !== expected) begin
-      board.error($sformatf("%s reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d under a running stall",
-                            counter_names[counter], value, taken_read_cycle, expected, data, base, strobe, written_at));
+      board.error($sformatf("%s reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d under a stall up to cycle %0d",
+                            counter_names[counter], value, taken_read_cycle, expected, data, base, strobe, written_at,
+                            stalls[stalls.size() - 1]));
     end
   endtask
 
   // PARTIAL WRITES AROUND A RESET OF THE CLK DOMAIN
-  // As check_write_in_core_reset, with partial strobes over a counter that holds a value, and a read
-  // taken one axi_aclk edge after the write (the value after edge c). rst_n is first sampled low at
-  // edge e and high at edge f, and the counter is reset at edges e + 2 to f + 1, where the reset wins
-  // over the write. The bytes that a write keeps come from the counter as it is at its edge.
-  function automatic logic [31:0] core_reset_text(logic [31:0] base, logic [31:0] data, logic [3:0] strobe,
-                                                  longint written_at, longint low_at, longint high_at,
-                                                  longint read_at);
-    logic [31:0] value;
-    value = base;
-    for (longint k = written_at + 3; k <= read_at + 1; k++) begin
-      if (k >= low_at + 2 && (high_at < low_at || k <= high_at + 1)) begin
-        value = 32'h0;
-      end else if (k <= written_at + 4) begin
-        value = byte_merge(value, data, strobe);
-      end
-    end
-    return value;
-  endfunction
-
+  // As check_write_in_core_reset, on STALL_DONE, with partial strobes over a counter that holds a value
+  // and a read taken one axi_aclk edge after the write (the value after edge c). rst_n is first sampled
+  // low at edge e and high at edge f, and the counter is reset at edges e + 2 to f + 1, where the reset
+  // wins over the write. The bytes that a write keeps come from the counter as it is at its edge.
+  // As rst_n falls, completions stream and one completion stall falls in the cycle that ends at c - 3,
+  // c - 2 (both counted into the kept bytes) or c - 1 (lost), before rst_n is first sampled low. As
+  // rst_n rises no port can stall near the write.
   task automatic check_partial_write_in_core_reset();
     logic [3:0] strobes [8] = '{4'b0101, 4'b1010, 4'b0110, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1001};
     logic [31:0] base;
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] expected;
+    longint base_edge;
     longint started;
     longint written_at;
+    longint stall_at;
 
     // rst_n falls under a write: the write's edges before e + 2 set its bytes over the counter's value
     for (int lead = 1; lead <= 3; lead++) begin
       base = 32'h6C00_5A00 + 32'(lead);
       data = 32'h93A7_C1E5 + 32'(lead << 8);
-      axi_write(STALL_DONE, base);
+      edge_base(1, base, base_edge);
+      start_completion_stream(24, 48'hE6_0000);
       @(posedge axi_aclk);
       started = board.cycle;
+      stall_at = started + 1 + longint'(lead);
       fork
         write_and_read(1, data, 1, value, strobes[lead - 1]);
+        stall_done_at(stall_at);
         begin
           clock(lead);
           @(negedge clk);
@@ -2458,12 +2478,14 @@ module segment_lsu_tb;
         end
       join
       written_at = taken_write_cycle();
-      expected = core_reset_text(base, data, strobes[lead - 1], written_at, core_low_cycle, -1, taken_read_cycle);
+      expected = counter_rules(base, base_edge, stall_edges[1], 0, data, strobes[lead - 1], written_at, core_low_cycle,
+                               -1, taken_read_cycle);
       if (written_at != started + 2 || core_low_cycle != started + longint'(lead) + 2 || value !== expected) begin
-        board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d, rst_n first low at %0d",
-                              value, taken_read_cycle, expected, data, base, strobes[lead - 1], written_at,
+        board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d, one stall in the cycle ending at %0d, rst_n first low at %0d",
+                              value, taken_read_cycle, expected, data, base, strobes[lead - 1], written_at, stall_at,
                               core_low_cycle));
       end
+      expect_only_stall(1, stall_at);
       clock(4);
       axi_read(STALL_DONE, value);
       if (rst_n !== 1'b0 || value !== 32'h0) begin
@@ -2474,6 +2496,8 @@ module segment_lsu_tb;
       core_reset_request = 1'b0;
       clock(10);
       axi_expect(STALL_DONE, 32'h0);
+      edge_log = 1'b0;
+      drain("completions cut by rst_n", 2000);
     end
 
     // rst_n rises under a write: the kept bytes are those of the reset counter, and a write whose later
@@ -2482,7 +2506,7 @@ module segment_lsu_tb;
     for (int lag = 1; lag <= 5; lag++) begin
       base = 32'h7E00_0000 + 32'(lag);
       data = 32'hB4C3_D2E1 + 32'(lag << 16);
-      axi_write(STALL_DONE, base);
+      edge_base(1, base, base_edge);
       @(negedge clk);
       core_reset_request = 1'b1;
       board.to_issue.delete();
@@ -2498,30 +2522,34 @@ module segment_lsu_tb;
         end
       join
       written_at = taken_write_cycle();
-      expected = core_reset_text(32'h0, data, strobes[2 + lag], written_at, core_low_cycle, core_high_cycle,
-                                 taken_read_cycle);
+      expected = counter_rules(base, base_edge, stall_edges[1], 0, data, strobes[2 + lag], written_at, core_low_cycle,
+                               core_high_cycle, taken_read_cycle);
       if (written_at != started + 2 || core_high_cycle != written_at + longint'(lag) || value !== expected) begin
         board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written with strobe %b at cycle %0d, rst_n first high at %0d",
                               value, taken_read_cycle, expected, data, strobes[2 + lag], written_at, core_high_cycle));
       end
       clock(10);
       axi_read(STALL_DONE, value);
-      expected = core_reset_text(32'h0, data, strobes[2 + lag], written_at, core_low_cycle, core_high_cycle,
-                                 taken_read_cycle);
+      expected = counter_rules(base, base_edge, stall_edges[1], 0, data, strobes[2 + lag], written_at, core_low_cycle,
+                               core_high_cycle, taken_read_cycle);
       $display("counter_edges: strobe %b written at cycle %0d, rst_n first high at %0d, STALL_DONE %h",
                strobes[2 + lag], written_at, core_high_cycle, value);
       if (value !== expected) begin
         board.error($sformatf("STALL_DONE reads %h after a write of %h with strobe %b taken at cycle %0d, rst_n first high at %0d, expected %h",
                               value, data, strobes[2 + lag], written_at, core_high_cycle, expected));
       end
+      edge_log = 1'b0;
     end
   endtask
 
   // PARTIAL WRITES IN FLIGHT AS AXI_ARESETN FALLS
-  // The cases of check_write_in_axi_reset with partial strobes on STALL_L2_REQ: a write that is kept sets
-  // the bytes of its strobe over the counter's value, one that is dropped changes nothing. After each
-  // reset the first write that the port can take (two axi_aclk edges after the first high sample) sets
-  // some bytes of STALL_RF_RD, and a read of STALL_L2_REQ is taken at the same edge.
+  // The cases of check_write_in_axi_reset with partial strobes on STALL_DONE, while completions stream
+  // and one completion stall falls in the cycle that ends at c - 2 or c - 1 of the write (or soon, if
+  // the write makes no handshake). A write that is kept sets the bytes of its strobe over the counter's
+  // value, one that is dropped changes nothing, and the counter goes on counting. After each reset the
+  // first write that the port can take (two axi_aclk edges after the first high sample) sets some bytes
+  // of STALL_RF_RD, and a read of STALL_DONE is taken at the same edge r, with a second completion stall
+  // in the cycle that ends at r (counted in the value read) or r + 1 (not yet).
   task automatic check_partial_write_in_axi_reset();
     int leads [7] = '{1, 2, 0, 1, 2, 1, 1};
     int address_delays [7] = '{0, 0, 0, 0, 0, 3, 0};
@@ -2538,25 +2566,30 @@ module segment_lsu_tb;
     bit completed;
     bit both_taken;
     bit rule_kept;
+    longint base_edge;
     longint started;
     longint address_at;
     longint data_at;
+    longint stall_at;
+    longint read_stall_at;
     foreach (leads[i]) begin
       previous = 32'h1E2D_3C4B + 32'(i << 4);
       written = 32'hE1D2_C3B4 - 32'(i);
       first_base = 32'h0F0E_0D0C + 32'(i << 24);
       first_data = 32'hA5C3_E1F7 ^ 32'(i);
-      axi_write(STALL_L2_REQ, previous);
       axi_write(STALL_RF_RD, first_base);
+      edge_base(1, previous, base_edge);
+      start_completion_stream(40, 48'hE6_4000);
       @(negedge axi_aclk);
       started = board.cycle;
       fork
-        u_axi.write(STALL_L2_REQ, written, strobes[i], response, completed, address_delays[i], data_delays[i]);
+        u_axi.write(STALL_DONE, written, strobes[i], response, completed, address_delays[i], data_delays[i]);
         begin
           repeat (leads[i]) @(negedge axi_aclk);
           axi_reset_request = 1'b1;
           read_limit_view = 64;
         end
+        place_done_stall_after_write(i % 2, stall_at);
       join
       address_at = (taken_address_cycle > started) ? taken_address_cycle : -1;
       data_at = (taken_data_cycle > started) ? taken_data_cycle : -1;
@@ -2569,9 +2602,12 @@ module segment_lsu_tb;
       axi_clock(3);
       @(negedge axi_aclk);
       axi_reset_request = 1'b0;
+      // axi_aresetn is first sampled high three clk edges on, and the first transfer is four after that
+      read_stall_at = board.cycle + 7 + longint'(i % 2);
       fork
         axi_write(STALL_RF_RD, first_data, strobes[6 - i]);
-        axi_read(STALL_L2_REQ, value);
+        axi_read(STALL_DONE, value);
+        stall_done_at(read_stall_at);
       join
       if (taken_write_cycle() != axi_high_cycle + 4 || taken_read_cycle != axi_high_cycle + 4) begin
         board.error($sformatf("first write and read after axi_aresetn taken at cycles %0d and %0d, axi_aresetn first high at %0d",
@@ -2579,21 +2615,53 @@ module segment_lsu_tb;
       end
       counting = 1'b1;
       config_limit = 64;
-      expected = rule_kept ? byte_merge(previous, written, strobes[i]) : previous;
-      $display("counter_edges: strobe %b, AW taken at cycle %0d, W at %0d, axi_aresetn first low at %0d, STALL_L2_REQ %h",
-               strobes[i], address_at, data_at, axi_low_cycle, value);
-      if (value !== expected) begin
-        board.error($sformatf("STALL_L2_REQ reads %h in the first cycle after axi_aresetn, expected %h: %h written over %h with strobe %b, handshakes at cycles %0d and %0d, axi_aresetn first low at %0d",
-                              value, expected, written, previous, strobes[i], address_at, data_at, axi_low_cycle));
+      if (stall_edges[1].size() != 2 || !stall_logged(1, stall_at) || !stall_logged(1, read_stall_at)) begin
+        board.error($sformatf("STALL_DONE: %0d stalls logged, wanted two in the cycles ending at %0d and %0d",
+                              stall_edges[1].size(), stall_at, read_stall_at));
       end
-      axi_expect(STALL_L2_REQ, expected);
+      expected = counter_rules(previous, base_edge, stall_edges[1], 0, written, strobes[i],
+                               rule_kept ? longint'((address_at > data_at) ? address_at : data_at) : -1, -1, -1,
+                               taken_read_cycle);
+      $display("counter_edges: strobe %b, AW taken at cycle %0d, W at %0d, axi_aresetn first low at %0d, stalls in the cycles ending at %0d and %0d, STALL_DONE %h read at cycle %0d",
+               strobes[i], address_at, data_at, axi_low_cycle, stall_at, read_stall_at, value, taken_read_cycle);
+      if (value !== expected) begin
+        board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, the first after axi_aresetn, expected %h: %h written over %h with strobe %b, handshakes at cycles %0d and %0d, axi_aresetn first low at %0d, stalls in the cycles ending at %0d and %0d",
+                              value, taken_read_cycle, expected, written, previous, strobes[i], address_at, data_at,
+                              axi_low_cycle, stall_at, read_stall_at));
+      end
       axi_expect(STALL_RF_RD, byte_merge(first_base, first_data, strobes[6 - i]));
+      drain("completions across axi_aresetn", 2000);
+      edge_log = 1'b0;
     end
   endtask
 
-  // The edges of STALL_ISSUE, STALL_DONE, STALL_FILL and STALL_RF_RD, whose events the top's own ports
-  // and sequencer see, single strobe bits under a running stall of each counter, and partial writes
-  // around a reset of each domain alone.
+  // One completion stall in the cycle that ends one edge (late = 0) or two edges (late = 1) after the
+  // edge that takes the later of a write's handshakes, that is at c - 2 or c - 1; or one edge after the
+  // sixth axi_aclk edge if the write has not made both handshakes by then.
+  task automatic place_done_stall_after_write(bit late, output longint stall_at);
+    bit address_seen;
+    bit data_seen;
+    address_seen = 1'b0;
+    data_seen = 1'b0;
+    stall_at = -1;
+    for (int k = 0; k < 6; k++) begin
+      @(posedge axi_aclk);
+      address_seen |= axi_awvalid && axi_awready === 1'b1;
+      data_seen |= axi_wvalid && axi_wready === 1'b1;
+      if (address_seen && data_seen) begin
+        stall_at = board.cycle + 1 + longint'(late);
+        break;
+      end
+    end
+    if (stall_at < 0) begin
+      stall_at = board.cycle + 1;
+    end
+    stall_done_at(stall_at);
+  endtask
+
+  // STALL_ISSUE, STALL_DONE, STALL_FILL and STALL_RF_RD, whose events the top's own ports and sequencer
+  // see: their edges and single strobe bits under a running stall; and partial writes around a reset of
+  // each domain alone.
   task automatic test_counter_edges();
     int counters [4] = '{0, 1, 3, 5};
     quiet_ports();
@@ -2607,7 +2675,9 @@ module segment_lsu_tb;
       check_write_edges(counters[i]);
       check_read_edges(counters[i]);
     end
-    check_strobes_under_stall();
+    foreach (counters[i]) begin
+      check_strobes_under_stall(counters[i]);
+    end
     check_partial_write_in_core_reset();
     check_partial_write_in_axi_reset();
     quiet_ports();
