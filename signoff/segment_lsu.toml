@@ -66,3 +66,11 @@ fails = "bench:run/test=partial"
 [[fault]]
 patch = "tests/cases/faults/partial_full_strobe.patch"
 fails = "bench:run/test=partial"
+
+[[fault]]
+patch = "tests/cases/faults/fill_bound_from_first_line.patch"
+fails = "bench:run/test=unaligned"
+
+[[fault]]
+patch = "tests/cases/faults/counters_on_axi_aclk.patch"
+fails = "bench:run/test=counters,counter_writes,counter_edges"
