@@ -76,7 +76,7 @@
       "+test=deadlock,mixed_order,row_reuse",
       "+test=ordering",
       "+test=rf_stall,done_stall",
-      "+test=l2_pressure",
+      "+test=l2_pressure,partition_counter_edges",
       "+test=counters,counter_writes,counter_edges",
       "+test=reset_core,reset_axi",
       "+test=reset_beats,reset_only"

@@ -1984,8 +1984,9 @@ module segment_lsu_tb;
   // the ports in the cycle that ends at edge k is counted at edge k + 1, a write whose later handshake
   // is taken at cycle w sets its bytes at edges c = w + 3 and c + 1, which count no stall, and a read
   // whose address is taken at cycle r returns the value after edge r + 1. Each case starts from a
-  // value written with the port idle, so every stall after it is logged or known.
-  localparam int COUNT_DELAY = 1;
+  // value written with the port idle, so every stall after it is logged or known. COUNT_DELAY holds
+  // that delay of k + 1 for each counter, in register order.
+  localparam int COUNT_DELAY [6] = '{1, 1, 1, 1, 1, 1};
   // STALL_FILL and STALL_RF_RD count waits inside the unit. A line that the L2 slice holds back at edge
   // k leaves the oldest filling load without a line-buffer row in the cycle that ends at k + 2
   // (fill_ready at E1, the fill decided at E2; specification, section Pipelines and fixed latencies).
@@ -2010,12 +2011,13 @@ module segment_lsu_tb;
 
   // The value read with the address taken at read_at, edge by edge. base is the value after edge
   // base_edge, and waits are counted right after it. A stall in stalls (the edge that ends its cycle)
-  // is counted COUNT_DELAY edges later. A write (written_at >= 0) sets its bytes at its two edges, and
+  // is counted COUNT_DELAY[counter] edges later. A write (written_at >= 0) sets its bytes at its two edges, and
   // rst_n, first sampled low at low_at (>= 0) and high at high_at, resets the counter at edges
   // low_at + 2 to high_at + 1 (to the end if high_at < low_at), winning over the write.
-  function automatic logic [31:0] counter_rules(logic [31:0] base, longint base_edge, longint stalls [$], int waits,
-                                                logic [31:0] data, logic [3:0] strobe, longint written_at,
-                                                longint low_at, longint high_at, longint read_at);
+  function automatic logic [31:0] counter_rules(int counter, logic [31:0] base, longint base_edge, longint stalls [$],
+                                                int waits, logic [31:0] data, logic [3:0] strobe,
+                                                longint written_at, longint low_at, longint high_at,
+                                                longint read_at);
     logic [31:0] value;
     longint load_at;
     int next;
@@ -2026,14 +2028,14 @@ module segment_lsu_tb;
     load_at = written_at + 3;
     next = 0;
     for (longint k = base_edge + 1; k <= read_at + 1; k++) begin
-      while (next < stalls.size() && stalls[next] + COUNT_DELAY < k) begin
+      while (next < stalls.size() && stalls[next] + COUNT_DELAY[counter] < k) begin
         next++;
       end
       if (low_at >= 0 && k >= low_at + 2 && (high_at < low_at || k <= high_at + 1)) begin
         value = 32'h0;
       end else if (written_at >= 0 && (k == load_at || k == load_at + 1)) begin
         value = byte_merge(value, data, strobe);
-      end else if (next < stalls.size() && stalls[next] + COUNT_DELAY == k) begin
+      end else if (next < stalls.size() && stalls[next] + COUNT_DELAY[counter] == k) begin
         value = step_count(value);
       end
     end
@@ -2206,8 +2208,8 @@ module segment_lsu_tb;
   task automatic expect_edge_value(int counter, logic [31:0] value, logic [31:0] base, longint base_edge,
                                    logic [31:0] data, logic [3:0] strobe, longint written_at, longint stall_at);
     logic [31:0] expected;
-    expected = counter_rules(base, base_edge, stall_edges[counter], edge_waits[counter], data, strobe, written_at, -1,
-                             -1, taken_read_cycle);
+    expected = counter_rules(counter, base, base_edge, stall_edges[counter], edge_waits[counter], data, strobe,
+                             written_at, -1, -1, taken_read_cycle);
     if (value === expected) begin
       return;
     end
@@ -2431,7 +2433,7 @@ module segment_lsu_tb;
   task automatic expect_strobe_value(int counter, logic [31:0] value, logic [31:0] base, longint base_edge,
                                      longint stalls [$], logic [31:0] data, logic [3:0] strobe, longint written_at);
     logic [31:0] expected;
-    expected = counter_rules(base, base_edge, stalls, 0, data, strobe, written_at, -1, -1, taken_read_cycle);
+    expected = counter_rules(counter, base, base_edge, stalls, 0, data, strobe, written_at, -1, -1, taken_read_cycle);
     if (value !== expected) begin
       board.error($sformatf("%s reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d under a stall up to cycle %0d",
                             counter_names[counter], value, taken_read_cycle, expected, data, base, strobe, written_at,
@@ -2478,8 +2480,8 @@ module segment_lsu_tb;
         end
       join
       written_at = taken_write_cycle();
-      expected = counter_rules(base, base_edge, stall_edges[1], 0, data, strobes[lead - 1], written_at, core_low_cycle,
-                               -1, taken_read_cycle);
+      expected = counter_rules(1, base, base_edge, stall_edges[1], 0, data, strobes[lead - 1], written_at,
+                               core_low_cycle, -1, taken_read_cycle);
       if (written_at != started + 2 || core_low_cycle != started + longint'(lead) + 2 || value !== expected) begin
         board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written over %h with strobe %b at cycle %0d, one stall in the cycle ending at %0d, rst_n first low at %0d",
                               value, taken_read_cycle, expected, data, base, strobes[lead - 1], written_at, stall_at,
@@ -2522,16 +2524,16 @@ module segment_lsu_tb;
         end
       join
       written_at = taken_write_cycle();
-      expected = counter_rules(base, base_edge, stall_edges[1], 0, data, strobes[2 + lag], written_at, core_low_cycle,
-                               core_high_cycle, taken_read_cycle);
+      expected = counter_rules(1, base, base_edge, stall_edges[1], 0, data, strobes[2 + lag], written_at,
+                               core_low_cycle, core_high_cycle, taken_read_cycle);
       if (written_at != started + 2 || core_high_cycle != written_at + longint'(lag) || value !== expected) begin
         board.error($sformatf("STALL_DONE reads %h, read at cycle %0d, expected %h: %h written with strobe %b at cycle %0d, rst_n first high at %0d",
                               value, taken_read_cycle, expected, data, strobes[2 + lag], written_at, core_high_cycle));
       end
       clock(10);
       axi_read(STALL_DONE, value);
-      expected = counter_rules(base, base_edge, stall_edges[1], 0, data, strobes[2 + lag], written_at, core_low_cycle,
-                               core_high_cycle, taken_read_cycle);
+      expected = counter_rules(1, base, base_edge, stall_edges[1], 0, data, strobes[2 + lag], written_at,
+                               core_low_cycle, core_high_cycle, taken_read_cycle);
       $display("counter_edges: strobe %b written at cycle %0d, rst_n first high at %0d, STALL_DONE %h",
                strobes[2 + lag], written_at, core_high_cycle, value);
       if (value !== expected) begin
@@ -2619,7 +2621,7 @@ module segment_lsu_tb;
         board.error($sformatf("STALL_DONE: %0d stalls logged, wanted two in the cycles ending at %0d and %0d",
                               stall_edges[1].size(), stall_at, read_stall_at));
       end
-      expected = counter_rules(previous, base_edge, stall_edges[1], 0, written, strobes[i],
+      expected = counter_rules(1, previous, base_edge, stall_edges[1], 0, written, strobes[i],
                                rule_kept ? longint'((address_at > data_at) ? address_at : data_at) : -1, -1, -1,
                                taken_read_cycle);
       $display("counter_edges: strobe %b, AW taken at cycle %0d, W at %0d, axi_aresetn first low at %0d, stalls in the cycles ending at %0d and %0d, STALL_DONE %h read at cycle %0d",
@@ -2680,6 +2682,23 @@ module segment_lsu_tb;
     end
     check_partial_write_in_core_reset();
     check_partial_write_in_axi_reset();
+    quiet_ports();
+    clear_counters();
+  endtask
+
+  // STALL_L2_REQ and STALL_RF_WR, whose events are seen at ports that the memory port and the lane
+  // slices own: their edges and single strobe bits under a running stall, by the same rules.
+  task automatic test_partition_counter_edges();
+    int counters [2] = '{2, 4};
+    quiet_ports();
+    clock(20);
+    clear_counters();
+    edge_waits = '{0, 0, 0, 0, 0, 0};
+    foreach (counters[i]) begin
+      check_write_edges(counters[i]);
+      check_read_edges(counters[i]);
+      check_strobes_under_stall(counters[i]);
+    end
     quiet_ports();
     clear_counters();
   endtask
@@ -2960,6 +2979,7 @@ module segment_lsu_tb;
         end
         "counter_writes": test_counter_writes();
         "counter_edges": test_counter_edges();
+        "partition_counter_edges": test_partition_counter_edges();
         "reset_core": test_reset_core();
         "reset_axi": test_reset_axi();
         "reset_beats": test_reset_beats();
