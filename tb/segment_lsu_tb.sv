@@ -1979,19 +1979,13 @@ module segment_lsu_tb;
   endtask
 
   // COUNTER EDGES
-  // One-cycle stalls of each counter's event, placed at chosen clk edges around a counter write and
-  // around a read, with the values that the interface gives (section Stall counters): a stall seen at
-  // the ports in the cycle that ends at edge k is counted at edge k + 1, a write whose later handshake
-  // is taken at cycle w sets its bytes at edges c = w + 3 and c + 1, which count no stall, and a read
-  // whose address is taken at cycle r returns the value after edge r + 1. Each case starts from a
-  // value written with the port idle, so every stall after it is logged or known. COUNT_DELAY holds
-  // that delay of k + 1 for each counter, in register order.
+  // A stall seen at the ports in the cycle that ends at edge k is counted at k + COUNT_DELAY. A write
+  // whose later handshake is taken at cycle w sets its bytes at edges c = w + 3 and c + 1, which count
+  // no stall, and a read whose address is taken at cycle r returns the value after edge r + 1.
   localparam int COUNT_DELAY [6] = '{1, 1, 1, 1, 1, 1};
-  // STALL_FILL and STALL_RF_RD count waits inside the unit. A line that the L2 slice holds back at edge
-  // k leaves the oldest filling load without a line-buffer row in the cycle that ends at k + 2
-  // (fill_ready at E1, the fill decided at E2; specification, section Pipelines and fixed latencies).
-  // A store beat held back on one lane at edge k is taken to leave the oldest store without that beat
-  // in the cycle that ends at k + 2 as well, behind the slice's input register and its push pulse.
+  // A line held back at edge k leaves the oldest filling load without a row in the cycle that ends at
+  // k + 2 (fill_ready at E1, the decision at E2). A store beat held back on one lane is taken to do the
+  // same, through the slice's input register and its push pulse.
   localparam int WAIT_DELAY = 2;
   int issue_lead;                              // edges from a completion stall to the issue stall it causes
   int edge_waits [6];                          // waits of the internal events before the first line or beat
@@ -2009,11 +2003,9 @@ module segment_lsu_tb;
     return (value == 32'hFFFF_FFFF) ? value : value + 32'h1;
   endfunction
 
-  // The value read with the address taken at read_at, edge by edge. base is the value after edge
-  // base_edge, and waits are counted right after it. A stall in stalls (the edge that ends its cycle)
-  // is counted COUNT_DELAY[counter] edges later. A write (written_at >= 0) sets its bytes at its two edges, and
-  // rst_n, first sampled low at low_at (>= 0) and high at high_at, resets the counter at edges
-  // low_at + 2 to high_at + 1 (to the end if high_at < low_at), winning over the write.
+  // Value read at read_at, edge by edge from base after base_edge, with waits counted first. A write
+  // (written_at >= 0) sets its bytes at its two edges. rst_n (low_at >= 0) resets the counter at edges
+  // low_at + 2 to high_at + 1, or to the end while high_at < low_at, and wins over the write.
   function automatic logic [31:0] counter_rules(int counter, logic [31:0] base, longint base_edge, longint stalls [$],
                                                 int waits, logic [31:0] data, logic [3:0] strobe,
                                                 longint written_at, longint low_at, longint high_at,
@@ -2052,9 +2044,8 @@ module segment_lsu_tb;
   endtask
 
   // STREAMS
-  // Each stream keeps its counter's event quiet from edge first on, so that one stall can be placed at
-  // any edge from first + 1 to first + 6. first is an axi_aclk edge, and the task returns early enough
-  // for place_stall to reach every one of them.
+  // From edge first on the counter's event is quiet, and one stall can be placed at any edge from
+  // first + 1 to first + 6. first is an axi_aclk edge far enough ahead for place_stall.
   task automatic edge_stream(int counter, output longint first);
     quiet_ports();
     @(posedge axi_aclk);
@@ -2118,9 +2109,8 @@ module segment_lsu_tb;
     drain({counter_names[counter], " edge stream"}, 3000);
   endtask
 
-  // A one-cycle stall whose cycle ends at edge stall_at: a held ready, a completion stall issue_lead edges
-  // ahead for STALL_ISSUE, and a line or a lane-2 store beat held back WAIT_DELAY edges ahead for the
-  // internal events, which are logged here.
+  // One stall in the cycle that ends at stall_at. STALL_ISSUE's comes from a completion stall, and the
+  // waits of STALL_FILL and STALL_RF_RD from a line or a lane 2 store beat held back, logged here.
   task automatic place_stall(int counter, longint stall_at);
     longint hold_at;
     bit prior;
@@ -2231,8 +2221,7 @@ module segment_lsu_tb;
     base_edge = taken_write_cycle() + 4;
   endtask
 
-  // The same stream with no stall and no write counts the waits of an internal event before its first
-  // line or beat arrives, which the cases then add to their base.
+  // Waits of an internal event before its first line or beat, from its stream with no stall placed
   task automatic count_edge_waits(int counter);
     logic [31:0] value;
     longint base_edge;
@@ -2250,7 +2239,7 @@ module segment_lsu_tb;
     end
   endtask
 
-  // A completion stall in the issue stream fills the intake, and the issue port stalls some edges later.
+  // A completion stall fills the intake, and the issue port stalls some edges later
   task automatic measure_issue_lead();
     longint stalls [$];
     longint base_edge;
@@ -2361,14 +2350,9 @@ module segment_lsu_tb;
   endtask
 
   // ONE STROBE BIT AGAINST A RUNNING STALL, EACH COUNTER
-  // Under a stall that lasts from before the base write to after the second read, every edge counts
-  // but the two of each write. The write sets the byte of its strobe bit alone, and the other bytes go
-  // on from the count that they held, with carries into and out of the written byte, up to the top.
-  // Each stall carries two strobe bits (STALL_FILL's is its load's wait of 200 cycles for its first
-  // line), and a last read after its end shows the edge at which its last stall was counted. The
-  // stalls of the four counters that the bench sees at the ports are those of the log, which must hold
-  // every cycle up to the second read; those of STALL_FILL and STALL_RF_RD last up to WAIT_DELAY - 1
-  // edges after the line or lane-2 beat that ends them.
+  // The written byte takes the data and the others go on counting, with carries into and out of it and
+  // saturation. Each stall carries two strobe bits, STALL_FILL's being a load's wait of 200 cycles for
+  // its first line, and the counter is read again once the stall has ended.
   task automatic check_strobes_under_stall(int counter);
     logic [31:0] bases [4] = '{32'h1357_9B00, 32'h2468_ACF0, 32'h0A0B_FFF0, 32'h00FF_FFF0};
     logic [31:0] datas [4] = '{32'h5A5A_5AF8, 32'h3C3C_FF3C, 32'hC3FF_C3C3, 32'hFF96_9696};
@@ -2392,7 +2376,7 @@ module segment_lsu_tb;
         running_stalls(counter, base_edge, taken_read_cycle, stalls);
         expect_strobe_value(counter, value, bases[b], base_edge, stalls, datas[b], 4'(1 << b), written_at);
       end
-      // the stall ends
+      // end of the stall
       if (counter == 3) begin
         while (l2_rd_valid !== 1'b1) begin
           @(posedge clk);
@@ -2417,8 +2401,7 @@ module segment_lsu_tb;
     end
   endtask
 
-  // The stalls of a running stall up to edge last: for the four counters seen at the ports, the log,
-  // which must hold every edge from base_edge - 2 on; for the others, every edge.
+  // Every edge of a running stall up to last, which the log must hold where the bench sees the stall
   task automatic running_stalls(int counter, longint base_edge, longint last, output longint stalls [$]);
     stalls.delete();
     for (longint k = base_edge - 2; k <= last; k++) begin
@@ -2442,13 +2425,9 @@ module segment_lsu_tb;
   endtask
 
   // PARTIAL WRITES AROUND A RESET OF THE CLK DOMAIN
-  // As check_write_in_core_reset, on STALL_DONE, with partial strobes over a counter that holds a value
-  // and a read taken one axi_aclk edge after the write (the value after edge c). rst_n is first sampled
-  // low at edge e and high at edge f, and the counter is reset at edges e + 2 to f + 1, where the reset
-  // wins over the write. The bytes that a write keeps come from the counter as it is at its edge.
-  // As rst_n falls, completions stream and one completion stall falls in the cycle that ends at c - 3,
-  // c - 2 (both counted into the kept bytes) or c - 1 (lost), before rst_n is first sampled low. As
-  // rst_n rises no port can stall near the write.
+  // rst_n is first sampled low at edge e and high at edge f, and STALL_DONE is reset at edges e + 2 to
+  // f + 1, where the reset wins over the write. The kept bytes are those of the counter at the write's
+  // edge, and the read taken one axi_aclk edge after the write returns the value after edge c.
   task automatic check_partial_write_in_core_reset();
     logic [3:0] strobes [8] = '{4'b0101, 4'b1010, 4'b0110, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1001};
     logic [31:0] base;
@@ -2460,7 +2439,7 @@ module segment_lsu_tb;
     longint written_at;
     longint stall_at;
 
-    // rst_n falls under a write: the write's edges before e + 2 set its bytes over the counter's value
+    // rst_n falls under a write, after one completion stall at c - 3, c - 2 or c - 1
     for (int lead = 1; lead <= 3; lead++) begin
       base = 32'h6C00_5A00 + 32'(lead);
       data = 32'h93A7_C1E5 + 32'(lead << 8);
@@ -2502,9 +2481,7 @@ module segment_lsu_tb;
       drain("completions cut by rst_n", 2000);
     end
 
-    // rst_n rises under a write: the kept bytes are those of the reset counter, and a write whose later
-    // edge is f + 2 or after sets its bytes. With lag 1 the write's first edge is f + 2, the first after
-    // the reset, and the read samples after it.
+    // rst_n rises under a write, with no port able to stall; lag 1 puts edge c at f + 2
     for (int lag = 1; lag <= 5; lag++) begin
       base = 32'h7E00_0000 + 32'(lag);
       data = 32'hB4C3_D2E1 + 32'(lag << 16);
@@ -2545,13 +2522,9 @@ module segment_lsu_tb;
   endtask
 
   // PARTIAL WRITES IN FLIGHT AS AXI_ARESETN FALLS
-  // The cases of check_write_in_axi_reset with partial strobes on STALL_DONE, while completions stream
-  // and one completion stall falls in the cycle that ends at c - 2 or c - 1 of the write (or soon, if
-  // the write makes no handshake). A write that is kept sets the bytes of its strobe over the counter's
-  // value, one that is dropped changes nothing, and the counter goes on counting. After each reset the
-  // first write that the port can take (two axi_aclk edges after the first high sample) sets some bytes
-  // of STALL_RF_RD, and a read of STALL_DONE is taken at the same edge r, with a second completion stall
-  // in the cycle that ends at r (counted in the value read) or r + 1 (not yet).
+  // The cases of check_write_in_axi_reset on STALL_DONE with partial strobes, while completions stream
+  // with one stall at c - 2 or c - 1 of the write. After the reset the first write (to STALL_RF_RD) and
+  // a read of STALL_DONE are taken at the same edge r, with a second stall at r or r + 1.
   task automatic check_partial_write_in_axi_reset();
     int leads [7] = '{1, 2, 0, 1, 2, 1, 1};
     int address_delays [7] = '{0, 0, 0, 0, 0, 3, 0};
@@ -2604,7 +2577,7 @@ module segment_lsu_tb;
       axi_clock(3);
       @(negedge axi_aclk);
       axi_reset_request = 1'b0;
-      // axi_aresetn is first sampled high three clk edges on, and the first transfer is four after that
+      // first high sample three clk edges on, first transfer four after it
       read_stall_at = board.cycle + 7 + longint'(i % 2);
       fork
         axi_write(STALL_RF_RD, first_data, strobes[6 - i]);
@@ -2637,9 +2610,8 @@ module segment_lsu_tb;
     end
   endtask
 
-  // One completion stall in the cycle that ends one edge (late = 0) or two edges (late = 1) after the
-  // edge that takes the later of a write's handshakes, that is at c - 2 or c - 1; or one edge after the
-  // sixth axi_aclk edge if the write has not made both handshakes by then.
+  // One completion stall at c - 2 or, when late, c - 1 of the write being made, or after six axi_aclk
+  // edges if the write has not made both handshakes by then
   task automatic place_done_stall_after_write(bit late, output longint stall_at);
     bit address_seen;
     bit data_seen;
@@ -2661,9 +2633,7 @@ module segment_lsu_tb;
     stall_done_at(stall_at);
   endtask
 
-  // STALL_ISSUE, STALL_DONE, STALL_FILL and STALL_RF_RD, whose events the top's own ports and sequencer
-  // see: their edges and single strobe bits under a running stall; and partial writes around a reset of
-  // each domain alone.
+  // Counters whose events the top's own ports and sequencer see, and partial writes around resets
   task automatic test_counter_edges();
     int counters [4] = '{0, 1, 3, 5};
     quiet_ports();
@@ -2686,8 +2656,7 @@ module segment_lsu_tb;
     clear_counters();
   endtask
 
-  // STALL_L2_REQ and STALL_RF_WR, whose events are seen at ports that the memory port and the lane
-  // slices own: their edges and single strobe bits under a running stall, by the same rules.
+  // Counters whose events are seen at ports of the memory port and the lane slices
   task automatic test_partition_counter_edges();
     int counters [2] = '{2, 4};
     quiet_ports();
