@@ -183,21 +183,24 @@ Stall counters
 --------------
 
 The stall counters are 32 bits wide, count clk cycles in which their event is seen and CTRL bit 0 is
-1, and are reset by ``rst_n``. The events are registered first, so a stall seen at the ports in the clk
-cycle that ends at edge k is counted at edge k + 1. A read returns the counter's value after the clk
-edge that lies midway between the address handshake and the edge at which RVALID rises.
+1, and are reset by ``rst_n``. The events are registered before they are counted, so a stall seen at the
+ports in the clk cycle that ends at edge k is counted at edge k + d. d is 1 for STALL_ISSUE, STALL_DONE,
+STALL_FILL and STALL_RF_RD. d is 2 for STALL_L2_REQ and STALL_RF_WR, because the memory port and the
+lane slices register these two events at their outputs before the sequencer registers them. A read
+returns the counter's value after the clk edge that lies midway between the address handshake and the
+edge at which RVALID rises.
 
-In release 1.1 a counter that reaches 0xFFFFFFFF stays there until it is written or cleared. A write
+A counter that reaches 0xFFFFFFFF stays there until it is written or cleared. A write
 to a STALL register sets the bytes of that counter whose ``axi_wstrb`` bits are 1 to the bytes of
 ``axi_wdata``, keeps the other bytes, and answers OKAY. A write with no strobe bit set changes
 nothing. Let h be the axi_aclk edge of the later of the write's two handshakes (AW and W). BVALID
 rises at edge h + 1, and the counter takes the written bytes at both clk edges that follow, c (midway
 between h + 1 and h + 2) and c + 1 (at h + 2). The stalls that those two edges would have counted,
-those seen at the ports in the clk cycles that end at c - 1 and c, are lost, and counting goes on
-from edge c + 2 with the stall of the cycle that ends at c + 1. A counter written to 0xFFFFFFFF is
-saturated at once.
+those seen at the ports in the clk cycles that end at c - d and c + 1 - d, are lost, and counting goes
+on from edge c + 2 with the stall of the cycle that ends at c + 2 - d. A counter written to 0xFFFFFFFF
+is saturated at once.
 
-Requests that meet on a stall counter have these outcomes (release 1.1):
+Requests that meet on a stall counter have these outcomes:
 
 =========================================== ==================================================
 case                                        outcome

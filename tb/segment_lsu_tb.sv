@@ -1979,10 +1979,11 @@ module segment_lsu_tb;
   endtask
 
   // COUNTER EDGES
-  // A stall seen at the ports in the cycle that ends at edge k is counted at k + COUNT_DELAY. A write
+  // A stall seen at the ports in the cycle that ends at edge k is counted at k + COUNT_DELAY, which is 2
+  // for STALL_L2_REQ and STALL_RF_WR because the partitions register those events first. A write
   // whose later handshake is taken at cycle w sets its bytes at edges c = w + 3 and c + 1, which count
   // no stall, and a read whose address is taken at cycle r returns the value after edge r + 1.
-  localparam int COUNT_DELAY [6] = '{1, 1, 1, 1, 1, 1};
+  localparam int COUNT_DELAY [6] = '{1, 1, 2, 1, 2, 1};
   // A line held back at edge k leaves the oldest filling load without a row in the cycle that ends at
   // k + 2 (fill_ready at E1, the decision at E2). A store beat held back on one lane is taken to do the
   // same, through the slice's input register and its push pulse.
