@@ -112,11 +112,16 @@ read_parasitics
 # CLOCK ARRIVALS
 # Clock pins of every flop, macros and clock gates left out, and the early
 # and late arrival of the rising clock at each.
+# Spare flops have their clock pins tied low, so they are counted apart.
 proc flop_clock_pins {} {
   set pins {}
+  set ::spare_flops 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match fakeregfile_* $cell] && ![string match ICG* $cell]} {
+    set instance [get_cells -of_objects $pin]
+    set cell [get_property $instance ref_name]
+    if {[string match spare_* [get_name $instance]]} {
+      incr ::spare_flops
+    } elseif {![string match fakeregfile_* $cell] && ![string match ICG* $cell]} {
       lappend pins $pin
     }
   }

@@ -68,6 +68,6 @@ foreach row $arrivals {
 }
 close $file
 result [expr {$reached > 0 && $reached == [llength $pins]}] \
-  "clocks: $reached of [llength $pins] flops reached by a clock, arrivals in clock_arrivals.tsv"
+  "clocks: $reached of [llength $pins] flops reached by a clock, arrivals in clock_arrivals.tsv ($::spare_flops spare flops tied off)"
 
 finish
