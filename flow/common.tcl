@@ -265,3 +265,18 @@ proc strap_exclusions {} {
   }
   return $options
 }
+
+# NETS BEHIND PORT BUFFERS
+# The nets that the input buffers of the given ports drive.
+proc port_trunks {ports} {
+  set nets {}
+  foreach port $ports {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend nets {*}[get_nets -of_objects $output]
+      }
+    }
+  }
+  return $nets
+}

@@ -12,7 +12,14 @@ report_tns -min -digits 1
 # SETUP AND HOLD
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_free_ports]} {
+  set trunks [port_trunks $hold_free_ports]
+  set_dont_touch $trunks
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_free_ports]} {
+  unset_dont_touch $trunks
+}
 detailed_placement
 optimize_mirroring
 global_connect

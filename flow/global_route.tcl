@@ -64,7 +64,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_free_ports]} {
+  set trunks [port_trunks $hold_free_ports]
+  set_dont_touch $trunks
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_free_ports]} {
+  unset_dont_touch $trunks
+}
 detailed_placement
 global_connect
 check_placement -verbose

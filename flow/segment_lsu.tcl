@@ -70,11 +70,17 @@ set skew_limit 100
 set crosstalk_buffering 0           ;# wires over the partitions drew thousands of buffers
 set setup_margin 10
 set hold_margin 10
+# scan_en feeds both the scan enables of the column, which need hold delay,
+# and the slices' clock gates, whose setup is tight in the flat timing, so
+# hold repair leaves the net behind its port buffer alone.
+set hold_free_ports {scan_en}
 
 # ROUTING
 set routing_adjustment {M2 0.3 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
+# The routed top keeps the 10 ps of hold it was given before routing, since
+# the flat timing of the assembly reads hold a little worse than the top's own.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
