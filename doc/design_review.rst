@@ -42,7 +42,8 @@ check of the level named with it must see the bench fail on that copy; for a rat
      - Assertions on every stage of the fill path (``a_line_to_fill_ready``,
        ``a_owed_line_to_fill_ready``, ``a_fill_ready_decided``, ``a_fill_pop_to_data``,
        ``a_fill_to_band_write``), exercised by ``unaligned`` with gaps between lines and by every
-       other run
+       other run; sign-off fault ``fill_bound_from_first_line`` (top), caught by those assertions in
+       ``unaligned``
    * - 4
      - rst_n alone with lines in flight: the port cannot refuse them, credits are lost and old
        answers arrive as the next load's lines.
@@ -72,8 +73,9 @@ check of the level named with it must see the bench fail on that copy; for a rat
      - A local axi_aclk tree breaks the skew window; counters on axi_aclk miss one-cycle stalls.
      - medium
      - axi_aclk gets its own tree to the clk latency target; the stall counters count on clk.
-     - ``counters`` (one-cycle stalls on odd edges); insertion and skew script over both clocks
-       (first full pass)
+     - ``counters`` (one-cycle stalls on odd edges) and ``counter_edges`` (the write and read edges
+       of each counter); insertion and skew script over both clocks (first full pass); sign-off
+       fault ``counters_on_axi_aclk`` (top)
    * - 8
      - With the even/odd select under the destination, 512 wires cross the centre cut against 437
        tracks in a 12 um band.
@@ -221,3 +223,9 @@ change as first drawn and the fix that the patch carries.
        The outcome of each case is stated (*Stevensite-LSU interface*, section *Stall counters*).
      - ``counter_writes`` (a reset of each domain alone in mid-write, and a write in the first AXI
        cycle after each reset ends)
+
+In release 2.0 this change is part of the RTL of record, and the ECO'd top's runs named above are the
+top's own. ``counter_edges`` and ``partition_counter_edges`` add one-cycle stalls at the write and
+read edges of every counter (R1), single strobe bits under a running stall (R1, R2) and partial
+writes in a reset of each domain alone (R5). The spare cells of release 2.0 change no unit, port or
+clock, so they add no row.

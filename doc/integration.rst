@@ -2,20 +2,19 @@ Stevensite-LSU integration notes
 ================================
 
 The unit is delivered as one hard block, ``segment_lsu``, with the memory port and the four lane slices
-already assembled inside it. The block is release 1.1: release 1.0's layout with a functional ECO on
-its top that makes the stall counters saturate and lets software write them (*Stevensite-LSU
-interface*, section *Stall counters*). Ports, pins, outline, partitions and the place of every cell of
-release 1.0 are unchanged. These notes say what the core's integration receives, how the block is
-placed, clocked, reset, powered and tested, and what the timing views assume. The ports and registers
-are specified in the interface specification, and the budgets behind the port timing in the partition
-port budgets note.
+already assembled inside it. The block is release 2.0: release 1.1's function (saturating, writable
+stall counters) as the RTL of record, every level implemented anew with spare cells for metal-only
+changes, and the same outline, pins and pin order as releases 1.0 and 1.1. These notes say what the
+core's integration receives, how the block is placed, clocked, reset, powered and tested, and what
+the timing views assume. The ports and registers are specified in the interface specification, and
+the budgets behind the port timing in the partition port budgets note.
 
 Hand-off package
 ----------------
 
-``make signoff`` builds every level from a clean checkout, applies the ECO of release 1.1 to release
-1.0's routed top, runs the sign-off command on each partition and on the ECO'd top and the project's
-own checks, and ends with ``make handoff``, which collects the results in ``build/handoff``.
+``make signoff`` builds every level from a clean checkout, runs the sign-off command on each partition
+and on the top and the project's own checks, and ends with ``make handoff``, which collects the results
+in ``build/handoff``.
 The package is made only if the sign-off run of each level read the GDS that is handed off, and if the
 flat timing reports are younger than the final netlists. Its ``MANIFEST`` names the source commit, each
 level's sign-off verdict and the SHA-256 of every file.
@@ -36,6 +35,8 @@ budgets/        the partition port budgets note
 flat_timing/    setup and hold reports of the flat assembly in both modes at SS and FF, the clock
                 arrivals, and the slice-budget check at all four slice placements
 ir/             voltage maps of both rails at every level and a summary of the sign-off drop figures
+spares/         the spare cells of each level: name, kind, group, cell, place (um, lower-left corner,
+                in the level's own coordinates) and orientation
 =============== ==========================================================================================
 
 Placement and pins
@@ -126,6 +127,45 @@ chains                         domain          flops
 The scan flops feed the chain from their inverted output. Every chain passes an even number of
 inverting stages, so the shifted data leaves it as it went in. The project's scan shift simulation of
 the final netlists counts these stages and checks every bit at the end of each chain.
+
+Spare cells
+-----------
+
+Every level carries groups of spare cells for a later change of the metal and via layers alone. Each
+group holds 17 cells: two inverters (INVx2, INVx4), two buffers (BUFx2, BUFx4), NAND2, NOR2, AND2,
+OR2, AOI22, OAI22, XOR2 and XNOR2 (LVT), two SDFHx1 scan flops (RVT, the levels' own register), a
+free tie-high and a free tie-low cell, and the tie-low cell that holds the group's inputs. The kit
+has no mux cell; a 2:1 mux is an AOI22 with an inverter. The groups stand on a grid over each level's
+logic, so every standard cell lies within 25 um (Manhattan) of one, the top's port buffers in its
+edge rows aside (*Stevensite-LSU specification*, section *Spare cells*).
+
+=============== ====== ===================== ======= =========== =================== ==============
+level           groups spares                share   worst reach flops, two-input    cell area
+                                                                 gates, AOI/OAI
+=============== ====== ===================== ======= =========== =================== ==============
+lane_slice      12     204 in each slice     {lane_share} %  {lane_reach} um    24, 72, 24          {lane_area} um2
+memory_port     34     578                   {mp_share} %  {mp_reach} um    68, 204, 68         {mp_area} um2
+segment_lsu     24     408                   {top_share} %  {top_reach} um    48, 144, 48         {top_area} um2
+=============== ====== ===================== ======= =========== =================== ==============
+
+The share is of the level's standard cells with the spares, fill and tap cells aside. The assembly
+carries 1,802 spares in 106 groups (each slice counted four times), among them 212 flops, 636
+two-input gates and 212 AOI22 and OAI22 cells.
+
+A metal-only change uses them as follows:
+
+- Take the spares of the group nearest the logic to be changed, from ``spares/<level>.tsv`` of the
+  package. A cell's inputs leave the group's net ``spare_<level>_g<NN>_low`` and join the change's
+  nets, and its output drives the new loads. Every change stays on M1 to M6 in a partition and M1 to
+  M7 at the top, with the base layers kept.
+- A spare flop joins a leaf of its clock tree by its ``CLK`` pin, and its ``SE`` pin goes on the
+  level's scan enable or stays tied low. A flop left off the chains keeps its ``SI`` tied, and the
+  shift patterns then do not cover it.
+- A gate that the change frees has its inputs tied to the group's spare tie cells or to the tie
+  net of the nearest group, and its output left open.
+- The change is judged by the sign-off command's ``[frozen]`` check with ``base_layers`` kept, on
+  the level's routed database as the start. The spare cells are already in the start, so the check
+  needs no exception for them.
 
 Open points
 -----------

@@ -328,7 +328,11 @@ Each partition's tree is built to a target latency, and the top delays the neare
 flop, partitions included, lies within 100 ps of skew and at most 595 ps of insertion delay. axi_aclk
 gets its own tree to the same latency target. At the slow corner we estimate 250 to 300 ps from the
 corner to the farthest slice pin and 200 ps inside a partition, so about 500 ps, which leaves under
-100 ps of margin. The trunk uses wide, double-spaced wires on the upper layers.
+100 ps of margin. The trunk uses wide, double-spaced wires on the upper layers. On the global routes
+the top's deep register branches gain more delay than the short branches to the partitions' clock
+pins, so each partition pin that ends more than 5 ps ahead of the mean of the top's registers at the
+fast corner gets a delay buffer in front of it. Otherwise every slice output captured in the band
+needs hold cells in the band, where routing is tightest.
 
 Resets
 ------
@@ -426,8 +430,9 @@ Floorplan
 Layers. Partitions use M1 to M6 (the lane slices M6 for their straps alone), the top M1 to M7, and the
 top's power grid M8 and M9. SLVT cells are at most 28 % of all cells.
 
-Outline at RTL freeze. The RTL is frozen at commit 5926ce7. The outline derived from its synthesized
-areas is:
+Outline at RTL freeze. The RTL was frozen at commit 5926ce7. Release 2.0 takes release 1.1's stall
+counters into the RTL (commit 9155d94), which changes no port, and keeps this outline. The outline
+derived from the synthesized areas at the freeze is:
 
 ================== =================== ============================================
 item               size (um)           derived from

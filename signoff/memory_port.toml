@@ -24,6 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
 
+# SPARE CELLS
+# The groups spare_memory_port_g* of flow/spares/memory_port.tsv need no entry. Their inputs, the flops' clock,
+# scan input and scan enable included, are tied to each group's own tie-low cell and their outputs
+# are open, which the structure check accepts; the equivalence checks leave cells without loads out,
+# and no spare flop is on a clock or a chain. The project's spare check (make spare-check) judges them.
+
 # BUDGETS
 [[timing.port]]
 name = "l2_*"

@@ -42,6 +42,12 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the registers are word-aligned 32-bit words, so the two low address bits are not read"
 
+# SPARE CELLS
+# The groups spare_segment_lsu_g* of flow/spares/segment_lsu.tsv need no entry. Their inputs, the flops' clock,
+# scan input and scan enable included, are tied to each group's own tie-low cell and their outputs
+# are open, which the structure check accepts; the equivalence checks leave cells without loads out,
+# and no spare flop is on a clock or a chain. The project's spare check (make spare-check) judges them.
+
 # FAULTS
 [[fault]]
 patch = "tests/cases/faults/counter_wraps.patch"
