@@ -63,12 +63,12 @@ Clocks
 south edge. ``axi_aclk`` must be the core's divide-by-two of ``clk`` with rising edges aligned, because
 the crossings between the two clocks are timed as synchronous paths and have no synchronizer.
 
-The clock trees inside the block give an insertion delay of 432.8 ps at SS and 257.9 ps at FF from the
-clock pins to the registers, with 61.3 ps and 38.1 ps of skew over both clocks (flat timing of release
-1.1's layout in its release run, commit 313c12e). The core's spine should deliver ``clk`` early by that
-delay, so that the registers line up with those of the core's other units. The timing views count from
-the clock pins, so their arcs include the insertion delay. The port budgets of the specification count
-from the mean clock arrival at the registers, as the constraints do.
+The clock trees inside the block give an insertion delay of 452.4 ps at SS and 267.4 ps at FF from the
+clock pins to the registers, with 59.3 ps and 41.8 ps of skew over both clocks (flat timing of release
+2.0's layouts). The core's spine should deliver ``clk`` early by that delay, so that the registers
+line up with those of the core's other units. The timing views count from the clock pins, so their
+arcs include the insertion delay. The port budgets of the specification count from the mean clock
+arrival at the registers, as the constraints do.
 
 Resets and neighbours
 ---------------------
@@ -87,8 +87,8 @@ The constraints drive every input with a BUFx4_ASAP7_75t_R and load every output
 outputs are held to the specification's budgets (L2 read 580 ps, L2 request 530 ps, register-file
 ports 430 ps, micro-op ports 480 ps and AXI4-Lite 750 ps). The timing views have no combinational arc
 from an input to an output. They leave the driving cell out, so the core's own driver is not counted
-twice. The area they give is that of the standard cells of every level, without the SRAM macros
-(21,251 um2 for the top), and the abstract gives the outline.
+twice. The area they give is that of the standard cells of every level, spares included and the
+SRAM macros aside, and the abstract gives the outline.
 
 Power
 -----
@@ -97,16 +97,17 @@ VDD and VSS are pins on M9: 22 straps of each, 1.6 um wide, every 10.8 um over t
 core's grid must land on every strap. The sign-off analysis takes every M9 strap as an ideal supply,
 and a block fed from fewer points will drop more than it shows.
 
-=========================== ===================== ============================ =========
+=========================== ===================== ============================ =============
 level                       limit                 static drop (VDD, VSS)       run
-=========================== ===================== ============================ =========
-top grid                    2 %                   1.52 %, 0.79 %               12-21 20:08
-memory port                 1 %                   0.79 %, 0.74 %               12-21 19:24
-lane slice                  1 %                   0.80 %, 0.74 %               12-21 18:58
-=========================== ===================== ============================ =========
+=========================== ===================== ============================ =============
+top grid                    2 %                   1.53 %, 0.80 %               12-22 00:40
+memory port                 1 %                   0.79 %, 0.81 %               12-21 22:49
+lane slice                  1 %                   0.80 %, 0.74 %               12-21 22:16
+=========================== ===================== ============================ =============
 
-The runs are those of release 1.1's release run (commit 313c12e). The drop rests on the workload run's power (172.5 mW at TT, at the 937.5 MHz clock) with every SRAM
-macro counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
+The runs are the whole sign-off runs of release 2.0's layouts (run record *Release 2.0*). The drop
+rests on the workload run's power (172.6 mW at TT, at the 937.5 MHz clock) with every SRAM macro
+counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
 
 Scan and test
 -------------
@@ -135,22 +136,24 @@ Every level carries groups of spare cells for a later change of the metal and vi
 group holds 17 cells: two inverters (INVx2, INVx4), two buffers (BUFx2, BUFx4), NAND2, NOR2, AND2,
 OR2, AOI22, OAI22, XOR2 and XNOR2 (LVT), two SDFHx1 scan flops (RVT, the levels' own register), a
 free tie-high and a free tie-low cell, and the tie-low cell that holds the group's inputs. The kit
-has no mux cell; a 2:1 mux is an AOI22 with an inverter. The groups stand on a grid over each level's
+has no mux cell, so a 2:1 mux is made of an AOI22 and an inverter. The groups stand on a grid over each level's
 logic, so every standard cell lies within 25 um (Manhattan) of one, the top's port buffers in its
 edge rows aside (*Stevensite-LSU specification*, section *Spare cells*).
 
-=============== ====== ===================== ======= =========== =================== ==============
-level           groups spares                share   worst reach flops, two-input    cell area
-                                                                 gates, AOI/OAI
-=============== ====== ===================== ======= =========== =================== ==============
-lane_slice      12     204 in each slice     {lane_share} %  {lane_reach} um    24, 72, 24          {lane_area} um2
-memory_port     34     578                   {mp_share} %  {mp_reach} um    68, 204, 68         {mp_area} um2
-segment_lsu     24     408                   {top_share} %  {top_reach} um    48, 144, 48         {top_area} um2
-=============== ====== ===================== ======= =========== =================== ==============
+=============== ====== ==================== ======= ============ ===================== ==========
+level           groups spares               share   worst reach  flops, two-input      cell area
+                                                                 gates, AOI22 and
+                                                                 OAI22
+=============== ====== ==================== ======= ============ ===================== ==========
+lane_slice      12     204 in each slice    1.84 %  17.7 um      24, 72, 24            26.1 um2
+memory_port     34     578                  1.77 %  15.8 um      68, 204, 68           73.9 um2
+segment_lsu     24     408                  1.72 %  16.4 um      48, 144, 48           52.1 um2
+=============== ====== ==================== ======= ============ ===================== ==========
 
-The share is of the level's standard cells with the spares, fill and tap cells aside. The assembly
-carries 1,802 spares in 106 groups (each slice counted four times), among them 212 flops, 636
-two-input gates and 212 AOI22 and OAI22 cells.
+The share is of the level's standard cells with the spares, fill and tap cells aside, and the worst
+reach is the farthest standard cell from its nearest group, from the spare check of the release run.
+The assembly carries 1,802 spares in 106 groups (each slice counted four times), among them 212
+flops, 636 two-input gates and 212 AOI22 and OAI22 cells.
 
 A metal-only change uses them as follows:
 
@@ -171,9 +174,9 @@ Open points
 -----------
 
 The README lists what is still open. For the integration the one that matters is the overflow left
-at the end of the top's global routing (348 tracks in the band, against the adjusted capacity). The
-block's detailed routing is clean, so it does not reach the core, but an ECO inside the band has
-little room. The least setup margin at sign-off is 13.6 ps, in the memory port, the least in flat
-timing 8.8 ps, on a stall counter of the ECO, and the least slice-budget spare is 26.2 ps, all at SS.
-Release 1.1's stall counters saturate and can be written, where release 1.0's wrap and are read-only;
-software that reads them must know which release it runs on.
+at the end of the top's global routing (535 tracks in the band, against the adjusted capacity). The
+block's detailed routing is clean, so it does not reach the core, but a metal-only change inside the
+band has little room, and the band's spare groups should be used for changes of the band's own
+logic only. The least setup margin at sign-off is 13.5 ps, in the memory port, the least in flat
+timing 19.4 ps, and the least slice-budget spare 13.3 ps, all at SS. The stall counters saturate and
+can be written since release 1.1, so software that reads them must know which release it runs on.

@@ -491,5 +491,93 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release_1_1
+   * - 12-21 21:57
+     - lane_slice, memory_port
+     - 9155d94 with spares
+     - first layouts with spares: the spare flops' clock pins left open (spare check, structure: undriven 24)
+     - +21.9 (flow)
+     - 0
+     - +9.6 (flow)
+     - n/a
+     - n/a
+     - 46.9 x 83.2, 223.1 x 56.7
+     - release_2_0
+   * - 12-21 22:16
+     - lane_slice
+     - 4cc24fc, RTL 9155d94
+     - whole sign-off: SIGNOFF PASS
+     - +38.1
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 46.9 x 83.2
+     - release_2_0
+   * - 12-21 22:49
+     - memory_port
+     - 4cc24fc, RTL 9155d94
+     - whole sign-off: SIGNOFF PASS
+     - +13.5
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - 223.1 x 56.7
+     - release_2_0
+   * - 12-21 22:12
+     - segment_lsu
+     - 4cc24fc, RTL 9155d94
+     - first top with spares, to GDS
+     - +27.6 (flow)
+     - 0
+     - +7.6 (flow)
+     - 657
+     - 0
+     - 234.8 x 156.1
+     - release_2_0
+   * - 12-21 22:42
+     - segment_lsu
+     - trial copies of the flow
+     - eleven attempts and diagnostics at global route (table in the record): pin alignment and leaves of 32 adopted
+     - -5.2 to +17.1
+     - n/a
+     - +4.6 to +8.7
+     - 445 to 1,461
+     - n/a
+     - 234.8 x 156.1
+     - release_2_0
+   * - 12-21 23:05
+     - segment_lsu
+     - 4d13d06, RTL 9155d94
+     - whole sign-off stopped after slack, power and ir (bench changed): setup and hold pass; own checks: flat setup +3.1 on scan_en
+     - +22.6
+     - 0
+     - +9.7
+     - 501
+     - n/a
+     - 234.8 x 156.1
+     - release_2_0
+   * - 12-21 23:31
+     - segment_lsu
+     - trial copies of the flow
+     - routed trials without a hold cell behind the scan_en port buffer: ECO hold margin 5 ps (hold +5.0 in the flow), then 10 ps (adopted)
+     - +39.1 (flow)
+     - 0
+     - +10.1 (flow)
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_0
+   * - 12-22 00:40
+     - segment_lsu
+     - 438b99b, RTL 9155d94, bench b2d1520
+     - whole sign-off with --record: SIGNOFF PASS, faults 8 of 8; own checks of 00:02 pass (flat setup +19.4, flat hold +6.4)
+     - +45.0
+     - 0
+     - +9.0
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_0
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

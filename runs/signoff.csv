@@ -32,30 +32,15 @@ memory_port,wire_length_um,312257
 segment_lsu,bench_cycles,2129
 segment_lsu,bench_seg2_load_interval_cycles,8
 segment_lsu,bench_seg8_load_interval_cycles,64
-segment_lsu,cell_area_um2,3244.04
+segment_lsu,cell_area_um2,3428.4
 segment_lsu,core_area_um2,36514.9
 segment_lsu,die_area_um2,36641.6
 segment_lsu,excepted_endpoints,0
 segment_lsu,exceptions,1
-segment_lsu,hold_slack_ns,0.008122
+segment_lsu,hold_slack_ns,0.009015
 segment_lsu,period_ns,1.06667
-segment_lsu,power_mw,172.426
-segment_lsu,setup_slack_ns,0.021944
-segment_lsu,synth_cells,16140
-segment_lsu,timed_endpoints,31376
-segment_lsu,wire_length_um,217572
-segment_lsu_eco,bench_cycles,2129
-segment_lsu_eco,bench_seg2_load_interval_cycles,8
-segment_lsu_eco,bench_seg8_load_interval_cycles,64
-segment_lsu_eco,cell_area_um2,3368.21
-segment_lsu_eco,core_area_um2,36514.9
-segment_lsu_eco,die_area_um2,36641.6
-segment_lsu_eco,excepted_endpoints,0
-segment_lsu_eco,exceptions,1
-segment_lsu_eco,hold_slack_ns,0.006207
-segment_lsu_eco,period_ns,1.06667
-segment_lsu_eco,power_mw,172.483
-segment_lsu_eco,setup_slack_ns,0.015481
-segment_lsu_eco,synth_cells,16582
-segment_lsu_eco,timed_endpoints,31546
-segment_lsu_eco,wire_length_um,233357
+segment_lsu,power_mw,172.624
+segment_lsu,setup_slack_ns,0.045044
+segment_lsu,synth_cells,16582
+segment_lsu,timed_endpoints,31546
+segment_lsu,wire_length_um,232619
