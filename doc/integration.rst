@@ -65,7 +65,7 @@ the crossings between the two clocks are timed as synchronous paths and have no 
 
 The clock trees inside the block give an insertion delay of 452.4 ps at SS and 267.4 ps at FF from the
 clock pins to the registers, with 59.3 ps and 41.8 ps of skew over both clocks (flat timing of release
-2.0's layouts). The core's spine should deliver ``clk`` early by that delay, so that the registers
+2.0's release run, commit 2474b6e). The core's spine should deliver ``clk`` early by that delay, so that the registers
 line up with those of the core's other units. The timing views count from the clock pins, so their
 arcs include the insertion delay. The port budgets of the specification count from the mean clock
 arrival at the registers, as the constraints do.
@@ -100,12 +100,12 @@ and a block fed from fewer points will drop more than it shows.
 =========================== ===================== ============================ =============
 level                       limit                 static drop (VDD, VSS)       run
 =========================== ===================== ============================ =============
-top grid                    2 %                   1.53 %, 0.80 %               12-22 00:40
-memory port                 1 %                   0.79 %, 0.81 %               12-21 22:49
-lane slice                  1 %                   0.80 %, 0.74 %               12-21 22:16
+top grid                    2 %                   1.53 %, 0.80 %               12-22 01:59
+memory port                 1 %                   0.79 %, 0.81 %               12-22 01:22
+lane slice                  1 %                   0.80 %, 0.74 %               12-22 00:58
 =========================== ===================== ============================ =============
 
-The runs are the whole sign-off runs of release 2.0's layouts (run record *Release 2.0*). The drop
+The runs are those of release 2.0's release run (commit 2474b6e, run record *Release 2.0*). The drop
 rests on the workload run's power (172.6 mW at TT, at the 937.5 MHz clock) with every SRAM macro
 counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
 

@@ -29,7 +29,7 @@ Spare cells
 
 Each group holds 17 cells (*Stevensite-LSU specification*, section *Spare cells*), so a level has as
 many of each kind as it has groups, and twice as many flops. The figures come from the spare check
-(``make spare-check``) of the layouts named in *Release run*.
+(``make spare-check``) of the release run.
 
 =============== ====== ====== ================ =========== ======== ==========
 level           groups spares each kind, flops worst reach share    cell area
@@ -149,7 +149,7 @@ Tests
 
 The bench keeps every run, assertion and check of release 1.1's patched bench and gains three kinds
 of stall-counter check, written from the interface (*Stevensite-LSU interface*, section *Stall
-counters*) by someone other than the RTL's author. The bench computes each expected value edge by
+counters*) apart from the RTL's design. The bench computes each expected value edge by
 edge from the stalls that it logs at the ports.
 
 ============================================ ===============================================================
@@ -207,29 +207,62 @@ between 63 and 78 s.
 Release run
 -----------
 
-The whole runs of this release's layouts, on the working build: lane_slice at 22:16 and memory_port at
-22:49 (layouts of the flow of commit 4cc24fc, whose GDS the later flow rebuilt byte for byte), and
-the top at 00:40 with ``--record`` (flow of commit 438b99b, bench of commit b2d1520), each SIGNOFF
-PASS with nothing pending; the own checks (``make checks``) at 00:02 on the same layouts, every item
-passing. The clean release run of the release commit follows.
+The release run is a clean ``make signoff RELEASE=1`` of commit 2474b6e, in a fresh clone with an empty
+build folder, from 12-22 00:42 to 02:10 (88 minutes). It synthesized every level, laid out both
+partitions side by side and then the top, ran the whole sign-off of each level under the release
+bars, the project's own checks and ``make handoff``, and ended with exit status 0. The three GDS equal
+those of the whole runs on the working build byte for byte (``runs/gds.sha256``, release 2.0), and
+``make release-gds`` holds a build to them.
 
 ::
 
+    signoff run signoff/lane_slice.toml  --release --out build/signoff/lane_slice.full
+    PASS  faults       2 of 2 items passed, 87 s
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS lane_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/memory_port.toml  --release --out build/signoff/memory_port.full
+    PASS  faults       2 of 2 items passed, 84 s
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS memory_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    PASS  faults       8 of 8 items passed, 413 s
-    SIGNOFF PASS segment_lsu: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+    signoff run signoff/segment_lsu.toml  --release --out build/signoff/segment_lsu.full
+    PASS  slack        36 of 36 items passed, 158 s
+    PASS  drc          3 of 3 items passed, 2056 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 159 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS segment_lsu: 31 passed; not applicable: frozen, antenna, rebuilt
+
     PASS flat_timing func slow setup: worst slack 19.4 ps, TNS 0.0 ps, 0 failing endpoints
     PASS flat_timing func fast hold: worst slack 6.4 ps, TNS 0.0 ps, 0 failing endpoints
+    PASS slice_budgets func slow u_slice1 outputs: 279 ports, worst out_data[15] 186.7 ps inside
+      against 200.0 ps allowed (13.3 ps spare)
+    PASS targets clock skew slow: 59.3 ps over both clocks
     PASS spares segment_lsu reach: 20411 cells, farthest _28146_ (NOR2xp33_ASAP7_75t_R) at
       (59.616, 98.415) is 16.389 um from g15 (at most 25 um); 2951 cells in the edge rows left out
+    PASS spares memory_port share: 578 spares of 32590 standard cells, 1.77 % (1.5 to 3 %)
     cells of the assembly: 100712 as placed with 1802 spares, 98910 without
+    handoff: 52 files and MANIFEST in build/handoff, from 2474b6e
+
+``signoff/pending`` is empty, so nothing was open under the release bars. Antenna is not applicable
+because the kit has no antenna rules, frozen and rebuilt because the configurations freeze and list
+nothing, and levels at a partition because it holds no hardened block. Every item of the own checks
+passed: scan shift through all chains of every level (the 212 spare flops off the chains), flat
+timing in both modes at both corners, the slice budgets at all four placements, the targets, the
+four-state reset checks of the RTL and of the top's netlist, and the spare check of every level. Each
+own check also failed on its bad input in ``make checks-cases`` (eleven cases, the two of the spare
+check included) on the working build.
+
+Before the release run, the whole runs of the same layouts on the working build gave the same
+figures: lane_slice at 22:16, memory_port at 22:49 and the top at 00:40 with ``--record``, which
+renewed the top's rows of ``runs/signoff.csv``. CI (``.ci/run`` with an empty HOME, fresh clone of
+commit 1d9c2ac) gave 10 passed, 0 failed in 10 minutes 27 seconds.
 
 Release 1.1 against release 2.0
 -------------------------------
 
-Release 1.1's figures are those of its release run. Release 2.0's come from the whole runs of its
-layouts and the own checks named in *Release run* below.
+Both columns are the figures of each release's release run.
 
 =============================== ===================== =====================
 figure                          release 1.1           release 2.0
@@ -257,7 +290,7 @@ cell area, memory_port          5,120 um2             5,149 um2
 cell area, top                  3,368 um2             3,428 um2
 overflow, top's global route    348 (release 1.0's    535
                                 layout)
-release run                     110 min               to follow
+release run                     110 min               88 min
 =============================== ===================== =====================
 
 What was not checked

@@ -579,5 +579,16 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release_2_0
+   * - 12-22 02:10
+     - all
+     - 2474b6e (release 2.0)
+     - release run: clean make signoff RELEASE=1, three SIGNOFF PASS under the release bars, own checks pass with the spare check, hand-off written (52 files), GDS identical to the whole runs
+     - +45.0
+     - 0
+     - +9.0
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_0
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.
