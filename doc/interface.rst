@@ -161,7 +161,9 @@ The table gives release 1.1, and the access column gives release 1.0 in parenthe
 offset    name            access reset    description
 ========= =============== ====== ======== ====================================================
 0x00      CTRL            RW     0x1      bit 0: stall counters count. Bit 1: writing 1 clears
-                                          every stall counter (reads 0)
+                                          every stall counter (reads 0). Bit 2, SERIAL
+                                          (release 2.1): micro-ops are taken one at a time.
+                                          Reset to 0 by ``axi_aresetn`` only
 0x04      L2_READ_LIMIT   RW     64       bits 6:0, the most L2 read requests outstanding. 0 is
                                           taken as 1 and values above 64 as 64. Reads return
                                           the value written
@@ -238,6 +240,66 @@ a write while ``axi_aresetn`` is asserted   let e be the axi_aclk edge at which
 
 A counter write is an ordinary transfer in the first cycle in which the AXI port accepts one after
 ``axi_aresetn`` (edge f + 2), and in any cycle after the core's reset has ended.
+
+Serial issue (release 2.1)
+--------------------------
+
+CTRL bit 2 (SERIAL) is new in release 2.1, which makes the change as a metal-only ECO (run record
+*Release 2.1*). In release 2.0 the bit reads 0 and a write to it has no effect. SERIAL lets the core
+run a memory sequence one micro-op at a time, so that an ordering fault can be told apart from a
+throughput one. With SERIAL at 0 every port behaves exactly as in release 2.0, cycle for cycle.
+
+While SERIAL is 1, the unit takes a micro-op only when every micro-op that it took earlier has
+completed, that is, when the completion of each has been taken on ``uop_done``. ``uop_issue_ready``
+is still the output of a register, so the rule is stated for the value that the register takes at
+clk edge k. A micro-op is outstanding in the cycle that ends at edge k when it was taken at an edge
+before k and its completion is taken at edge k or later.
+
+- With SERIAL at 1, ``uop_issue_ready`` is 1 after edge k exactly when release 2.0 would set it, no
+  micro-op is outstanding in the cycle that ends at k, and no micro-op is taken at k.
+- So the unit never holds more than one micro-op that it took while SERIAL was 1. A micro-op taken at
+  edge a keeps ``uop_issue_ready`` at 0 from edge a.
+- If the last outstanding completion is taken at edge c, ``uop_issue_ready`` is 0 after edge c and can
+  be 1 after edge c + 1, and the next micro-op can be taken at edge c + 2 at the earliest.
+
+SERIAL is written like CTRL's other bits. Let h be the axi_aclk edge of the later of the write's two
+handshakes (AW and W), as for the counters. SERIAL takes the written value at edge h + 1, where BVALID
+rises, and a read whose address handshake is at edge h + 1 or later returns it. Let s be the clk edge
+that falls together with axi_aclk edge h + 1. The issue port follows the new value from clk edge s + 1:
+the value of ``uop_issue_ready`` set at edge s follows the old value of SERIAL, and the value set at
+s + 1 and later follows the new one.
+
+Requests that meet on SERIAL have these outcomes:
+
+=========================================== ==================================================
+case                                        outcome
+=========================================== ==================================================
+SERIAL set while micro-ops are outstanding  they complete as usual, and a micro-op taken at
+                                            edge s or s + 1 is taken as in release 2.0 and
+                                            also counts as outstanding. ``uop_issue_ready``
+                                            is 0 from edge s + 1 and can be 1 again after
+                                            edge c + 1, where c is the edge at which the
+                                            completion of the last of them is taken
+SERIAL cleared while a micro-op waits       from edge s + 1 ``uop_issue_ready`` follows
+                                            release 2.0, so the waiting micro-op can be taken
+                                            at edge s + 2
+a CTRL write with ``axi_wstrb[0]`` at 0     SERIAL keeps its value, as do bits 0 and 1
+``rst_n`` alone while SERIAL is 1           SERIAL stays 1. Outstanding micro-ops are dropped
+                                            with the rest of the clk domain, as the micro-op
+                                            issuer expects. ``uop_issue_ready`` is 0 from edge
+                                            e + 2 and rises at edge f + 3 as in release 2.0,
+                                            the first micro-op can be taken at edge f + 4, and
+                                            ``uop_issue_ready`` is 0 from that edge until the
+                                            edge after its completion is taken
+``axi_aresetn`` alone while SERIAL is 1     SERIAL is cleared at axi_aclk edge e + 1, which
+and a micro-op waits                        falls together with clk edge s. From clk edge
+                                            s + 1 the issue port follows release 2.0, so the
+                                            waiting micro-op can be taken at edge s + 2.
+                                            Outstanding micro-ops complete as usual
+STALL_ISSUE while a micro-op is held off    every cycle with ``uop_issue_valid`` at 1 and
+                                            ``uop_issue_ready`` at 0 is counted, those in
+                                            which SERIAL holds the micro-op off included
+=========================================== ==================================================
 
 Resets
 ------
