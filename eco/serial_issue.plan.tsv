@@ -32,7 +32,10 @@ spare_segment_lsu_g02_oai22	A2	eco_serial	serial bit
 spare_segment_lsu_g02_oai22	B1	eco_issue_busy	a micro-op outstanding
 spare_segment_lsu_g02_oai22	B2	_09633_	micro-op taken
 spare_segment_lsu_g02_oai22	Y	eco_issue_open	serial issue allows a micro-op
-spare_segment_lsu_g02_and2	A	_16991_	next uop_issue_ready of release 2.0
-spare_segment_lsu_g02_and2	B	eco_issue_open	serial issue allows a micro-op
-spare_segment_lsu_g02_and2	Y	eco_issue_ready_next	next uop_issue_ready
-hold9272	A	eco_issue_ready_next	hold buffer ahead of uop_issue_ready
+spare_segment_lsu_g02_inv_x4	A	eco_issue_open	serial issue allows a micro-op
+spare_segment_lsu_g02_inv_x4	Y	eco_issue_held	serial issue holds micro-ops off
+spare_segment_lsu_g02_or2	A	_16931_	reset of uop_issue_ready
+spare_segment_lsu_g02_or2	B	eco_issue_held	serial issue holds micro-ops off
+spare_segment_lsu_g02_or2	Y	eco_issue_stop	reset or serial hold
+_28689_	B1	eco_issue_stop	clears the next uop_issue_ready
+_28689_	B2	eco_issue_stop	clears the next uop_issue_ready
