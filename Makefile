@@ -4,6 +4,7 @@ PARTITIONS := lane_slice memory_port
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 
 .DEFAULT_GOAL := help
