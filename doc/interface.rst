@@ -247,7 +247,8 @@ Serial issue (release 2.1)
 CTRL bit 2 (SERIAL) is new in release 2.1, which makes the change as a metal-only ECO (run record
 *Release 2.1*). In release 2.0 the bit reads 0 and a write to it has no effect. SERIAL lets the core
 run a memory sequence one micro-op at a time, so that an ordering fault can be told apart from a
-throughput one. With SERIAL at 0 every port behaves exactly as in release 2.0, cycle for cycle.
+throughput one. With SERIAL at 0 every functional port behaves exactly as in release 2.0, cycle for
+cycle. The ECO adds one flop to the chain of ``scan_in[11]``, which now holds 109 flops.
 
 While SERIAL is 1, the unit takes a micro-op only when every micro-op that it took earlier has
 completed, that is, when the completion of each has been taken on ``uop_done``. ``uop_issue_ready``
@@ -265,7 +266,7 @@ before k and its completion is taken at edge k or later.
 SERIAL is written like CTRL's other bits. Let h be the axi_aclk edge of the later of the write's two
 handshakes (AW and W), as for the counters. SERIAL takes the written value at edge h + 1, where BVALID
 rises, and a read whose address handshake is at edge h + 1 or later returns it. Let s be the clk edge
-that falls together with axi_aclk edge h + 1. The issue port follows the new value from clk edge s + 1:
+that coincides with axi_aclk edge h + 1. The issue port follows the new value from clk edge s + 1:
 the value of ``uop_issue_ready`` set at edge s follows the old value of SERIAL, and the value set at
 s + 1 and later follows the new one.
 
@@ -276,23 +277,29 @@ case                                        outcome
 =========================================== ==================================================
 SERIAL set while micro-ops are outstanding  they complete as usual, and a micro-op taken at
                                             edge s or s + 1 is taken as in release 2.0 and
-                                            also counts as outstanding. ``uop_issue_ready``
-                                            is 0 from edge s + 1 and can be 1 again after
-                                            edge c + 1, where c is the edge at which the
-                                            completion of the last of them is taken
+                                            also counts as outstanding. The rule above holds
+                                            for every value set from edge s + 1, so
+                                            ``uop_issue_ready`` is 0 after each edge up to c
+                                            and can be 1 after edge c + 1, where c is the
+                                            edge at which the completion of the last of them
+                                            is taken
 SERIAL cleared while a micro-op waits       from edge s + 1 ``uop_issue_ready`` follows
                                             release 2.0, so the waiting micro-op can be taken
                                             at edge s + 2
 a CTRL write with ``axi_wstrb[0]`` at 0     SERIAL keeps its value, as do bits 0 and 1
 ``rst_n`` alone while SERIAL is 1           SERIAL stays 1. Outstanding micro-ops are dropped
                                             with the rest of the clk domain, as the micro-op
-                                            issuer expects. ``uop_issue_ready`` is 0 from edge
-                                            e + 2 and rises at edge f + 3 as in release 2.0,
+                                            issuer expects. With e and f the clk edges at
+                                            which ``rst_n`` is first sampled low and high,
+                                            ``uop_issue_ready`` is 0 from edge e + 2 and
+                                            rises at edge f + 3 as in release 2.0,
                                             the first micro-op can be taken at edge f + 4, and
                                             ``uop_issue_ready`` is 0 from that edge until the
                                             edge after its completion is taken
-``axi_aresetn`` alone while SERIAL is 1     SERIAL is cleared at axi_aclk edge e + 1, which
-and a micro-op waits                        falls together with clk edge s. From clk edge
+``axi_aresetn`` alone while SERIAL is 1     with e the axi_aclk edge at which
+and a micro-op waits                        ``axi_aresetn`` is first sampled low, SERIAL is
+                                            cleared at edge e + 1, which coincides with a clk
+                                            edge, here called s. From clk edge
                                             s + 1 the issue port follows release 2.0, so the
                                             waiting micro-op can be taken at edge s + 2.
                                             Outstanding micro-ops complete as usual

@@ -274,6 +274,16 @@ Completion. A load completes when all four lanes have handed over its R beats. A
 the memory port reports that its last write request was accepted. Completions leave in micro-op order
 on ``uop_done``.
 
+Serial issue (release 2.1). CTRL bit 2 (SERIAL) is a register of u_config on axi_aclk, reset by
+``axi_aresetn`` alone. While it is 1, the intake holds ``uop_issue_ready`` at 0 whenever a micro-op is
+outstanding or is taken at the edge, so the unit takes one micro-op at a time. The sequencer's idle
+term (the intake, the completion queue and its port register are empty and no context is held) is
+the one that feeds STATUS bit 2, taken one register stage earlier. The bit reaches the intake over the
+synchronous axi_aclk to clk path, as the configuration's other bits do. Release 2.1 adds it as a
+metal-only ECO built from the top's spares (run record *Release 2.1*). Its RTL is the patch
+``eco/serial_issue.rtl.patch`` over release 2.0's, whose next value of ``uop_issue_ready`` is
+``count_next != INTAKE_DEPTH && !(serial && (!unit_idle || accept))``.
+
 Memory port
 -----------
 

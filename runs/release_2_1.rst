@@ -17,19 +17,29 @@ layout cannot drift apart.
 
 Logic. Release 2.0 already computes, in the top, every signal that the mode needs:
 
-=================== ============================================================ ===========
-signal              function in release 2.0's netlist                            net
-=================== ============================================================ ===========
-CTRL write          write handshake done, address CTRL, ``axi_wstrb[0]``         ``_16811_``
-no CTRL write       its complement                                               ``_16812_``
-written bit 2       ``w_data_q[2]``, inverted (the flop's QN)                    ``_00250_``
-u_config running    ``rst_q_n`` of u_config                                      ``_09508_``
-read address CTRL   ``ar_index_q`` is 0                                          ``_10591_``
-read data bit 2     release 2.0's next value of ``rdata_q[2]`` before the reset  ``_10625_``
-unit idle, next     D of ``status_idle``: nothing taken is still to complete     ``_16815_``
-micro-op taken      ``uop_issue_valid`` and ``uop_issue_ready``                  ``_09633_``
-ready reset         the term that clears the next ``uop_issue_ready``            ``_16931_``
-=================== ============================================================ ===========
+=================== ============================================================= ===========
+signal              function in release 2.0's netlist                             net
+=================== ============================================================= ===========
+CTRL write          write handshake done, address CTRL, ``axi_wstrb[0]``          ``_16811_``
+no CTRL write       its complement                                                ``_16812_``
+written bit 2       ``w_data_q[2]``, inverted (the flop's QN)                     ``_00250_``
+u_config running    ``rst_q_n`` of u_config                                       ``_09508_``
+read address CTRL   ``ar_index_q`` is 0                                           ``_10591_``
+read data bit 2     release 2.0's next value of ``rdata_q[2]`` before the reset   ``_10625_``
+unit idle           D of ``status_idle``, from the present registers (note 1)    ``_16815_``
+micro-op taken      ``uop_issue_valid`` and ``uop_issue_ready``                   ``_09633_``
+ready reset         the term that clears the next ``uop_issue_ready``             ``_16931_``
+=================== ============================================================= ===========
+
+Notes on two of these nets, which the review of the plan asked about:
+
+1. ``_16815_`` is computed from the registers as they stand in the cycle, not from the edge's
+   transfers: the intake count, the completion queue's count, its skid register and
+   ``uop_done_valid``. In the cycle whose edge takes a completion, ``uop_done_valid`` is still 1, so
+   the unit reads busy, and it reads idle one cycle later. A micro-op taken at the edge is not in
+   it, which is why the hold also takes ``_09633_``.
+2. ``rdata_q`` is clocked through u_config's read clock gate, which opens only in the cycle after an
+   address handshake. The read-back term therefore changes no read data while RVALID waits.
 
 The ECO adds three pieces of logic with these gates (S is the serial bit, Sn its complement):
 
@@ -55,11 +65,11 @@ g03   x 3.7, y 90  SDFHx1 (dff_0), INVx4, AOI22, AND2              u_config's re
 g04   x 3.7, y 116 AND2, OR2                                       the OA21 of ``rdata_q[2]`` (5.5, 104)
 ===== ============ =============================================== ====================================
 
-The far load of S is the OAI22 of g02, about 26 um south of g03. All three groups lie in the control
+S runs from g03 to the OAI22 of g02, about 26 um south, and to the AND2 of g04, about 25 um north. All three groups lie in the control
 column, west of the band, so no ECO net enters the band where the top's global route overflows.
 
 Clock and chain. The serial flop takes its clock from ``clknet_leaf_4_axi_aclk``, the leaf of
-u_config's ``ar_index_q`` and ``rst_q_n`` registers (driver at 1.5, 97.7 um, 7 um away), and its
+u_config's ``ar_index_q`` and ``rst_q_n`` registers (driver at 1.5, 97.7 um, 10 um away), and its
 scan enable from ``net6158``, the scan-enable buffer of the same registers. It joins the top's
 axi_aclk chain (``scan_in[11]``) between ``u_config.rst_q_n`` and ``u_config.ar_index_q[2]``, which
 share that leaf, so the chain grows from 108 to 109 flops.
