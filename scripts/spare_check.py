@@ -83,6 +83,20 @@ def read_groups(path):
     return groups
 
 
+# ECO PLAN
+# Each pin that a metal-only change moves, with the net it lies on afterwards
+def read_eco(path):
+    pins = {}
+    for instance, pin, net, role in read_table(path, ["instance", "pin", "net", "role"]):
+        if not instance or not pin or not net:
+            raise Unreadable("%s: a row of %s lacks its instance, pin or net" % (shown_path(path), instance or "-"))
+        if pins.get((instance, pin), net) != net:
+            raise Unreadable("%s: %s %s on both %s and %s"
+                             % (shown_path(path), instance, pin, pins[(instance, pin)], net))
+        pins[(instance, pin)] = net
+    return pins
+
+
 # LEF
 # Size and signal pins of every kit cell
 def read_cells():
@@ -250,6 +264,29 @@ class Spares:
                 self.planned[name] = (index, match.group(2))
             else:
                 self.unplanned.append(name)
+        self.eco = {}
+        self.eco_path = None
+        self.used = set()
+        self.note = ""
+
+    def use(self, eco, path):
+        self.eco = eco
+        self.eco_path = path
+        self.used = {instance for instance, pin in self.eco if instance in self.planned}
+        self.note = ", not in the ECO plan"
+
+    # Spares left for a later change; a group's tie cell stays with its free inputs
+    def free_cells(self):
+        return [(index, kind) for name, (index, kind) in self.planned.items()
+                if kind != "tie" and name not in self.used]
+
+    def touched(self):
+        return sorted({self.planned[name][0] for name in self.used})
+
+    def besides(self):
+        if self.eco_path is None:
+            return ""
+        return ", the %d used spare%s aside" % (len(self.used), "" if len(self.used) == 1 else "s")
 
     def name(self, index, kind):
         return "spare_%s_g%02d_%s" % (self.level, index, kind)
@@ -269,6 +306,23 @@ class Spares:
         for name, (index, kind) in sorted(self.planned.items()):
             if self.cell(name):
                 yield name, index, kind, self.cell(name)
+
+    def free(self):
+        for name, index, kind, cell in self.connected():
+            if name not in self.used:
+                yield name, index, kind, cell
+
+    # Loads on an output, besides a tie cell's own group and the pins that
+    # the ECO plan puts on its tie net
+    def loads(self, name, index, kind, pin):
+        net = self.netlist.net(name, pin)
+        expected = {(name, pin)}
+        if kind == "tie":
+            for other in (self.name(index, other) for other in self.kinds if other != "tie"):
+                if self.cell(other):
+                    expected |= {(other, input) for input in inputs_of(self.cell(other))}
+            expected |= {key for key, planned in self.eco.items() if planned == net}
+        return net, [load for load in self.netlist.connections.get(net, []) if load not in expected]
 
     def placed(self, index):
         boxes = []
@@ -317,16 +371,16 @@ def tie_items(item, spares):
     netlist = spares.netlist
     checked = 0
     loose = []
-    for name, index, kind, cell in spares.connected():
+    for name, index, kind, cell in spares.free():
         if kind == "tie":
             continue
         for pin in inputs_of(cell):
             checked += 1
             net = netlist.net(name, pin)
             if net is None:
-                loose.append("%s %s floating" % (name, pin))
+                loose.append("%s %s floating%s" % (name, pin, spares.note))
             elif net != spares.tie_net(index):
-                loose.append("%s %s on %s" % (name, pin, net))
+                loose.append("%s %s on %s%s" % (name, pin, net, spares.note))
     undriven = []
     for index in range(len(spares.groups)):
         tie = spares.name(index, "tie")
@@ -334,31 +388,26 @@ def tie_items(item, spares):
             if [netlist.net(tie, pin) for pin in outputs_of(spares.cell(tie))] != [spares.tie_net(index)]:
                 undriven.append("%s not driven by %s" % (spares.tie_net(index), tie))
     problems = loose + undriven
-    item(not problems and checked > 0, "ties: %d of %d spare inputs on their group's tie net%s"
-         % (checked - len(loose), checked, "; " + examples(problems) if problems else ""))
+    item(not problems and checked > 0, "ties: %d of %d spare inputs on their group's tie net%s%s"
+         % (checked - len(loose), checked, spares.besides(), "; " + examples(problems) if problems else ""))
 
 
 def load_items(item, spares):
     netlist = spares.netlist
     outputs = ties = 0
     problems = []
-    for name, index, kind, cell in spares.connected():
-        group = set()
-        if kind == "tie":
-            for other in (spares.name(index, other) for other in spares.kinds if other != "tie"):
-                if spares.cell(other):
-                    group |= {(other, pin) for pin in inputs_of(spares.cell(other))}
+    for name, index, kind, cell in spares.free():
         for pin in outputs_of(cell):
-            net = netlist.net(name, pin)
-            loads = [load for load in netlist.connections.get(net, []) if load != (name, pin) and load not in group]
+            net, loads = spares.loads(name, index, kind, pin)
             if loads:
-                problems.append("%s %s drives %s (%s)" % (name, pin, net, examples(" ".join(load) for load in loads)))
+                problems.append("%s %s drives %s (%s)%s" % (name, pin, net, examples(" ".join(load) for load in loads),
+                                                            spares.note))
             elif kind == "tie":
                 ties += 1
             else:
                 outputs += 1
-    item(not problems and outputs + ties > 0, "loads: %d spare outputs unloaded, %d tie outputs on their own group only%s"
-         % (outputs, ties, "; " + examples(problems) if problems else ""))
+    item(not problems and outputs + ties > 0, "loads: %d spare outputs unloaded, %d tie outputs on their own group only%s%s"
+         % (outputs, ties, spares.besides(), "; " + examples(problems) if problems else ""))
 
 
 def fixed_item(item, spares):
@@ -381,23 +430,23 @@ def scan_item(item, spares, chains):
             return
     flops = []
     problems = []
-    for name, index, kind, cell in spares.connected():
+    for name, index, kind, cell in spares.free():
         if "SI" not in cell["pins"]:
             continue
         flops.append(name)
         for pin in ("SI", "SE"):
             if netlist.net(name, pin) != spares.tie_net(index):
-                problems.append((name, "%s %s on %s" % (name, pin, netlist.net(name, pin) or "nothing")))
+                problems.append((name, "%s %s on %s%s" % (name, pin, netlist.net(name, pin) or "nothing", spares.note)))
         for pin in outputs_of(cell):
             net = netlist.net(name, pin)
             if net and any(load != (name, pin) for load in netlist.connections[net]):
-                problems.append((name, "%s %s drives %s" % (name, pin, net)))
+                problems.append((name, "%s %s drives %s%s" % (name, pin, net, spares.note)))
         if name in reported:
-            problems.append((name, "%s in %s" % (name, shown_path(chains))))
+            problems.append((name, "%s in %s%s" % (name, shown_path(chains), spares.note)))
     chained = {name for name, text in problems}
-    item(not problems and len(flops) > 0, "scan: %d of %d spare flops off the scan chains, SI and SE tied, QN unloaded%s%s"
+    item(not problems and len(flops) > 0, "scan: %d of %d spare flops off the scan chains, SI and SE tied, QN unloaded%s%s%s"
          % (len(flops) - len(chained), len(flops), ", not in %s" % shown_path(chains) if chains else "",
-            "; " + examples(text for name, text in problems) if problems else ""))
+            spares.besides(), "; " + examples(text for name, text in problems) if problems else ""))
 
 
 def clock_item(item, spares):
@@ -406,19 +455,112 @@ def clock_item(item, spares):
     pins = 0
     loose = []
     clocked = []
-    for name, index, kind, cell in spares.connected():
+    for name, index, kind, cell in spares.free():
         for pin, details in cell["pins"].items():
             net = netlist.net(name, pin)
             if details["use"] == "CLOCK":
                 pins += 1
                 if net != spares.tie_net(index):
-                    loose.append("%s %s on %s%s" % (name, pin, net or "nothing",
-                                                    ", a clock net" if net in clock_nets else ""))
+                    loose.append("%s %s on %s%s%s" % (name, pin, net or "nothing",
+                                                      ", a clock net" if net in clock_nets else "", spares.note))
             elif net in clock_nets:
-                clocked.append("%s %s on clock net %s" % (name, pin, net))
+                clocked.append("%s %s on clock net %s%s" % (name, pin, net, spares.note))
     problems = loose + clocked
-    item(not problems and pins > 0, "clock: %d of %d spare clock pins on their tie nets, %d other spare pins on clock nets%s"
-         % (pins - len(loose), pins, len(clocked), "; " + examples(problems) if problems else ""))
+    item(not problems and pins > 0, "clock: %d of %d spare clock pins on their tie nets, %d other spare pins on clock nets%s%s"
+         % (pins - len(loose), pins, len(clocked), spares.besides(), "; " + examples(problems) if problems else ""))
+
+
+# ECO
+def eco_item(item, spares):
+    netlist = spares.netlist
+    wrong = []
+    for (instance, pin), net in spares.eco.items():
+        master = netlist.instances.get(instance, (None,))[0]
+        if master is None:
+            wrong.append((instance, "%s missing" % instance))
+        elif instance.startswith("spare_") and instance not in spares.planned:
+            wrong.append((instance, "%s is no spare of the grid" % instance))
+        elif master in spares.cells and pin not in spares.cells[master]["pins"]:
+            wrong.append((instance, "%s (%s) has no pin %s" % (instance, master, pin)))
+        elif netlist.net(instance, pin) != net:
+            found = netlist.net(instance, pin) or "nothing"
+            wrong.append((instance, "%s %s on %s, not %s" % (instance, pin, found, net)))
+
+    # A used spare that the change has not reached is named once
+    idle = {name for name, index, kind, cell in spares.connected() if name in spares.used
+            and all(netlist.net(name, pin) == spares.tie_net(index) for pin in inputs_of(cell))
+            and not any(spares.loads(name, index, kind, pin)[1] for pin in outputs_of(cell))}
+    shown = []
+    for instance, text in wrong:
+        if instance not in idle:
+            shown.append(text)
+        elif "%s still tied off as a free spare" % instance not in shown:
+            shown.append("%s still tied off as a free spare" % instance)
+    on_spares = sum(instance in spares.used for instance, pin in spares.eco)
+    item(not wrong, "eco: %d of %d pins of %s on their planned nets, %d of the pins on %d used spares%s"
+         % (len(spares.eco) - len(wrong), len(spares.eco), shown_path(spares.eco_path), on_spares, len(spares.used),
+            "; " + examples(shown) if shown else ""))
+
+
+# A used spare keeps the pins that the plan does not name tied or open. Any
+# other spare with an input on a net or a load is in use outside the plan.
+def used_item(item, spares):
+    netlist = spares.netlist
+    problems = []
+    unnamed = 0
+    for name, index, kind, cell in spares.connected():
+        used = name in spares.used
+        named = {pin for instance, pin in spares.eco if instance == name}
+        uses = []
+        for pin in inputs_of(cell):
+            net = netlist.net(name, pin)
+            if pin in named or net == spares.tie_net(index) or (net is None and not used):
+                continue
+            uses.append("%s %s" % (pin, "on " + net if net else "floating"))
+        for pin in outputs_of(cell):
+            net, loads = spares.loads(name, index, kind, pin)
+            if pin not in named and loads:
+                uses.append("%s drives %s" % (pin, net))
+        if uses and used:
+            problems.append("%s %s, pins that the plan leaves tied or open" % (name, examples(uses)))
+        elif uses:
+            unnamed += 1
+            problems.append("%s in use but not in %s (%s)" % (name, shown_path(spares.eco_path), examples(uses)))
+    item(not problems, "used: %d spares named by the ECO plan with their other pins tied or open, "
+         "%d other spares in use%s" % (len(spares.used), unnamed, "; " + examples(problems) if problems else ""))
+
+
+# A metal-only change keeps every spare's master, place and status.
+def base_item(item, spares, base, base_path):
+    if base is None:
+        item(False, "base: no DEF of the release before the ECO to compare the spares with")
+        return
+    before = {name: value for name, value in base["components"].items() if name.startswith("spare_")}
+    after = {name: value for name, value in spares.layout["components"].items() if name.startswith("spare_")}
+    fields = ("master", "x", "y", "orientation", "status")
+    changed = {}
+    for name in sorted(before.keys() | after.keys()):
+        if name not in after:
+            changed[name] = "%s not in the DEF" % name
+        elif name not in before:
+            changed[name] = "%s added" % name
+        else:
+            differences = [field for field, old, new in zip(fields, before[name], after[name]) if old != new]
+            if differences:
+                changed[name] = "%s %s changed" % (name, "/".join(differences))
+    kept = {name for name in before if name not in changed}
+    item(not changed and len(kept) > 0, "base: %d of %d spares keep the master, place and status of %s, "
+         "%d of %d used spares among them%s"
+         % (len(kept), len(before), shown_path(base_path), len(spares.used & kept), len(spares.used),
+            "; " + examples(changed.values()) if changed else ""))
+
+
+def capacity_item(item, spares):
+    free = spares.free_cells()
+    total = sum(kind != "tie" for index, kind in spares.planned.values())
+    touched = " ".join(spares.group_name(index) for index in spares.touched()) or "no group"
+    item(len(free) > 0, "capacity: %d of %d spares free, tie cells aside, %d used in %s"
+         % (len(free), total, len(spares.used), touched))
 
 
 def standard_cells(spares):
@@ -472,37 +614,65 @@ def share_item(item, spares, low, high):
 
 # REPORT
 def table(spares):
+    eco = spares.eco_path is not None
+    free = spares.free_cells()
     print("Spares of %s: %d cells in %d planned groups" % (spares.level, len(spares.planned), len(spares.groups)))
     print()
-    print("%-8s %-22s %6s %8s" % ("kind", "master", "cells", "planned"))
+    print("%-8s %-22s %6s %8s" % ("kind", "master", "cells", "planned")
+          + (" %5s %5s" % ("used", "free") if eco else ""))
     for kind, master in spares.kinds.items():
         cells = sum(1 for index, found in spares.planned.values() if found == kind)
-        print("%-8s %-22s %6d %8d" % (kind, master, cells, len(spares.groups)))
+        line = "%-8s %-22s %6d %8d" % (kind, master, cells, len(spares.groups))
+        if eco:
+            used = sum(spares.planned[name][1] == kind for name in spares.used)
+            line += " %5d %5s" % (used, "-" if kind == "tie" else sum(found == kind for index, found in free))
+        print(line)
     print()
-    print("%-5s %-10s %-18s %-40s %5s %5s" % ("group", "region", "centre (um)", "placed box (um)", "cells", "fixed"))
+    print("%-5s %-10s %-18s %-40s %5s %5s" % ("group", "region", "centre (um)", "placed box (um)", "cells", "fixed")
+          + (" %5s %5s" % ("used", "free") if eco else ""))
     for index, group in enumerate(spares.groups):
         names = [spares.name(index, kind) for kind in spares.kinds]
         found = [spares.layout["components"][name] for name in names if name in spares.layout["components"]]
         placed = spares.placed(index)
-        print("%-5s %-10s %-18s %-40s %5d %5d" % (
+        line = "%-5s %-10s %-18s %-40s %5d %5d" % (
             spares.group_name(index), group["region"], "(%.3f, %.3f)" % group["centre"],
             "(%.3f, %.3f) (%.3f, %.3f)" % placed if placed else "-", len(found),
-            sum(status == "FIXED" for master, x, y, orientation, status in found)))
+            sum(status == "FIXED" for master, x, y, orientation, status in found))
+        if eco:
+            line += " %5d %5d" % (sum(spares.planned[name][0] == index for name in spares.used),
+                                  sum(found == index for found, kind in free))
+        print(line)
+    print()
+    if not eco:
+        return
+
+    # Used spares and their pins after the change
+    print("Used spares of %s" % shown_path(spares.eco_path))
+    print()
+    for name in sorted(spares.used, key=lambda name: (spares.planned[name][0], name)):
+        pins = ["%s %s" % (pin, net) for (instance, pin), net in spares.eco.items() if instance == name]
+        print("%-36s %s" % (name, ", ".join(pins)))
+    print()
+    touched = " ".join(spares.group_name(index) for index in spares.touched())
+    print("Groups that the ECO touched: %s" % (touched or "none"))
     print()
 
 
 def write_list(path, spares):
+    eco = spares.eco_path is not None
     order = list(spares.kinds)
     rows = []
     for name, (master, x, y, orientation, status) in spares.layout["components"].items():
         if name.startswith("spare_"):
             index, kind = spares.planned.get(name, (len(spares.groups), "-"))
-            rows.append(((index, order.index(kind) if kind in order else len(order), name),
-                         (name, kind, spares.group_name(index) if name in spares.planned else "-", master,
-                          "%.3f" % x, "%.3f" % y, orientation)))
+            row = (name, kind, spares.group_name(index) if name in spares.planned else "-", master,
+                   "%.3f" % x, "%.3f" % y, orientation)
+            if eco:
+                row += ("used" if name in spares.used else "free",)
+            rows.append(((index, order.index(kind) if kind in order else len(order), name), row))
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
-        handle.write("name\tkind\tgroup\tmaster\tx\ty\torientation\n")
+        handle.write("name\tkind\tgroup\tmaster\tx\ty\torientation" + ("\tuse" if eco else "") + "\n")
         for key, row in sorted(rows):
             handle.write("\t".join(row) + "\n")
 
@@ -524,6 +694,8 @@ def main():
     parser.add_argument("--def", dest="layout", help="final layout (default build/LEVEL/final/LEVEL.def)")
     parser.add_argument("--netlist", help="final netlist (default build/LEVEL/final/LEVEL.v)")
     parser.add_argument("--chains", help="chain report that no spare flop may appear in")
+    parser.add_argument("--eco", help="ECO plan: instance, pin, net and role of every pin that the change moves")
+    parser.add_argument("--base", help="DEF that the ECO started from, whose spares keep master, place and status")
     parser.add_argument("--list", help="spare list to write, one cell a row")
     parser.add_argument("--reach", type=float, default=REACH, help="um from any cell to the nearest group")
     parser.add_argument("--min-share", type=float, default=SHARE[0], help="percent")
@@ -557,10 +729,14 @@ def main():
             raise Unreadable("%s: masters neither kit cells nor macros: %s"
                              % (shown_path(layout_path), examples(unknown)))
         netlist = Netlist(netlist_path, level)
+        eco = read_eco(arguments.eco) if arguments.eco else None
+        base = read_layout(arguments.base) if arguments.base else None
     except (Unreadable, OSError, UnicodeDecodeError, ValueError) as error:
         item(False, "inputs: %s" % error)
         return 1
     spares = Spares(level, kinds, groups, layout, netlist, cells)
+    if eco is not None:
+        spares.use(eco, arguments.eco)
     netlist.index(spares.planned)
 
     # LIST
@@ -578,6 +754,14 @@ def main():
 
     # PLAN
     group_items(item, spares)
+
+    # ECO
+    if eco is not None:
+        eco_item(item, spares)
+        used_item(item, spares)
+        capacity_item(item, spares)
+    if eco is not None or base is not None:
+        base_item(item, spares, base, arguments.base)
 
     # CONNECTIONS
     tie_items(item, spares)
