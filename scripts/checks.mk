@@ -77,11 +77,18 @@ xcheck-netlist:
 # The top's port buffers stand in its north and south edge rows, which are left out of the reach.
 SPARE_DEF_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.def
 SPARE_NETLIST_segment_lsu ?= $(TOP_LAYOUT)/final/segment_lsu.v
-SPARE_CHAINS_segment_lsu ?= $(TOP_LAYOUT)/scan_chains.rpt
+SPARE_CHAINS_segment_lsu ?= $(TOP_LAYOUT)/$(if $(SPARE_ECO_segment_lsu),scan_chains.tsv,scan_chains.rpt)
 $(foreach level,$(CHECK_LEVELS),$(eval SPARE_DEF_$(level) ?= build/$(level)/final/$(level).def))
 $(foreach level,$(CHECK_LEVELS),$(eval SPARE_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
 $(foreach level,$(CHECK_LEVELS),$(eval SPARE_CHAINS_$(level) ?= build/$(level)/scan_chains.rpt))
 SPARE_OPTIONS_segment_lsu := --skip-rows 0:2.16,153.9:156.06
+
+# A level after a metal-only ECO is checked against its ECO plan (SPARE_ECO_<level>), the pins that the
+# change moves, and against the DEF it started from (SPARE_BASE_<level>). The top's ECO reads its own
+# chain read-out, because the chain summary names no flop. For example:
+#   make spare-check-segment_lsu TOP_LAYOUT=build/segment_lsu_eco SPARE_ECO_segment_lsu=eco/serial_issue.plan.tsv
+SPARE_BASE_segment_lsu ?= build/segment_lsu/final/segment_lsu.def
+spare_eco = $(if $(SPARE_ECO_$(1)),--eco $(SPARE_ECO_$(1)) $(if $(SPARE_BASE_$(1)),--base $(SPARE_BASE_$(1))))
 
 .PHONY: spare-check $(foreach level,$(CHECK_LEVELS),spare-check-$(level))
 spare-check: $(foreach level,$(CHECK_LEVELS),spare-check-$(level))
@@ -90,7 +97,7 @@ $(foreach level,$(CHECK_LEVELS),spare-check-$(level)): spare-check-%:
 	@mkdir -p $(CHECKS_BUILD)/spares
 	@echo "spares $*: table in $(CHECKS_BUILD)/spares/$*.log, list in $(CHECKS_BUILD)/spares/$*.tsv"
 	@python3 scripts/spare_check.py $* --def $(SPARE_DEF_$*) --netlist $(SPARE_NETLIST_$*) --chains $(SPARE_CHAINS_$*) \
-	  --list $(CHECKS_BUILD)/spares/$*.tsv $(SPARE_OPTIONS_$*) > $(CHECKS_BUILD)/spares/$*.log 2>&1; \
+	  --list $(CHECKS_BUILD)/spares/$*.tsv $(SPARE_OPTIONS_$*) $(call spare_eco,$*) > $(CHECKS_BUILD)/spares/$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/spares/$*.log || tail -n 5 $(CHECKS_BUILD)/spares/$*.log; exit $$status
 
 # ALL CHECKS
