@@ -120,11 +120,17 @@ checks:
 expect_fail = { $(1) > $(CHECKS_BUILD)/cases/$(2).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/cases/$(2).log; \
   if [ $$status -ne 0 ] && grep -q '$(3)' $(CHECKS_BUILD)/cases/$(2).log; then echo "case $(2): failed as intended"; \
   else echo "case $(2): did not fail as intended"; failed=1; fi; }
+expect_pass = { $(1) > $(CHECKS_BUILD)/cases/$(2).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/cases/$(2).log; \
+  if [ $$status -eq 0 ]; then echo "case $(2): passed as intended"; else echo "case $(2): did not pass as intended"; failed=1; fi; }
+comma := ,
 
 # The spare check's bad inputs come from a small layout with two groups of four spares: one with an
-# input of g01 left open, one without g01 at all (its four cells and its tie net).
+# input of g01 left open, one without g01 at all (its four cells and its tie net). Its ECO variant uses
+# the inverter and flop of g01 as plan.tsv gives, and must pass. Two cases break it: the inverter of
+# g00 stands in for g01's, and a free flop of g00 has its scan input open.
 SPARE_CASE := tests/cases/spare_check
 SPARE_CASE_OPTIONS := --kinds $(SPARE_CASE)/kinds.tsv --plan $(SPARE_CASE)/lane_slice.tsv --min-share 30 --max-share 60
+SPARE_CASE_ECO := $(SPARE_CASE_OPTIONS) --def $(SPARE_CASE)/lane_slice.def --eco $(SPARE_CASE)/plan.tsv --base $(SPARE_CASE)/lane_slice.def
 
 checks-cases:
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -156,6 +162,16 @@ checks-cases:
 	sed '/spare_lane_slice_g01_/d' $(SPARE_CASE)/lane_slice.v > $(CHECKS_BUILD)/cases/spare_check/missing_group.v; \
 	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_OPTIONS) --def $(CHECKS_BUILD)/cases/spare_check/missing_group.def \
 	  --netlist $(CHECKS_BUILD)/cases/spare_check/missing_group.v,spare_check_missing_group,FAIL spares lane_slice groups: .*g01 missing); \
+	$(call expect_pass,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_ECO) --netlist $(SPARE_CASE)/lane_slice_eco.v \
+	  --list $(CHECKS_BUILD)/cases/spare_check/eco.tsv,spare_check_eco); \
+	sed -e '/spare_lane_slice_g00_inv_x2 /s/(.*;/(.A(held), .Y(eco_held_n));/' \
+	  -e '/spare_lane_slice_g01_inv_x2 /s/(.*;/(.A(spare_lane_slice_g01_low), .Y());/' \
+	  $(SPARE_CASE)/lane_slice_eco.v > $(CHECKS_BUILD)/cases/spare_check/unplanned_use.v; \
+	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_ECO) \
+	  --netlist $(CHECKS_BUILD)/cases/spare_check/unplanned_use.v,spare_check_unplanned_use,FAIL spares lane_slice used: .*spare_lane_slice_g00_inv_x2 in use but not in $(SPARE_CASE)/plan.tsv); \
+	sed '/spare_lane_slice_g00_dff_0 /s/\.SI([^)]*)/.SI()/' $(SPARE_CASE)/lane_slice_eco.v > $(CHECKS_BUILD)/cases/spare_check/free_untied.v; \
+	$(call expect_fail,python3 scripts/spare_check.py lane_slice $(SPARE_CASE_ECO) \
+	  --netlist $(CHECKS_BUILD)/cases/spare_check/free_untied.v,spare_check_free_untied,FAIL spares lane_slice ties: .*spare_lane_slice_g00_dff_0 SI floating$(comma) not in the ECO plan); \
 	$(call expect_fail,python3 flow/handoff.py --reports tests/cases/handoff --out $(CHECKS_BUILD)/cases/handoff,handoff,FAIL handoff: the sign-off run of lane_slice did not read); \
 	$(call expect_fail,python3 flow/release_gds.py --release 1.0 --record tests/cases/release_gds/wrong_top.sha256,release_gds,FAIL release_gds 1.0 segment_lsu); \
 	test $$failed -eq 0
