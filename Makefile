@@ -64,7 +64,7 @@ equivalence: $(EQUIVALENCE_NETLIST) build/lane_slice/synth/synth.v
 
 # CI
 # Two lanes run side by side: sign-off of the sources, and the layout of lane_slice with its checks.
-CI_SOURCE_STEPS := $(foreach level,$(LEVELS),bench-$(level))
+CI_SOURCE_STEPS := $(foreach level,$(LEVELS),bench-$(level)) bench-segment_lsu_eco
 CI_LAYOUT_STEPS := synth place-lane_slice equivalence floorplan-lane_slice $(foreach level,$(LEVELS),early-$(level))
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -99,6 +99,9 @@ ci-step:
 # The bench passes, so mutants run too: at the top, whose draw covers every module of the partitions.
 CI_CHECKS := lock,design,bench
 CI_CHECKS_segment_lsu := lock,design,bench,mutants
+
+# The ECO's lock, design and bench checks read the patched copy of rtl/ and tb/.
+ci-bench-segment_lsu_eco: eco-sources
 
 ci-bench-%:
 	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j 6 --out build/ci/signoff/$*.bench

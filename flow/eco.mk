@@ -95,6 +95,11 @@ $(ECO_RESULTS)/views/segment_lsu_fast.lib: $(ECO_RESULTS)/final.odb $(call stamp
 
 # OWN CHECKS OF THE ECO'D ASSEMBLY
 # The project's checks with the ECO'd top and the patched RTL and bench in place of release 2.0's.
-ECO_CHECK_SETTINGS := TOP_LAYOUT=$(ECO_RESULTS) XCHECK_RTL=$(ECO_SOURCES)/rtl XCHECK_TB=$(ECO_SOURCES)/tb
-eco-checks: eco-layout $(ECO_SOURCES)/.patched $(ECO_RESULTS)/synth/synth.v
+# The spare check reads the plan and the chain read-out of the ECO'd top.
+ECO_CHECK_SETTINGS := TOP_LAYOUT=$(ECO_RESULTS) XCHECK_RTL=$(ECO_SOURCES)/rtl XCHECK_TB=$(ECO_SOURCES)/tb \
+  SPARE_ECO_segment_lsu=$(ECO_PLAN)
+eco-checks: eco-layout $(ECO_SOURCES)/.patched $(ECO_RESULTS)/synth/synth.v $(ECO_RESULTS)/scan_chains.tsv
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
+
+eco-spare-check: $(ECO_RESULTS)/scan_chains.tsv
+	$(MAKE) --no-print-directory spare-check-segment_lsu $(ECO_CHECK_SETTINGS)

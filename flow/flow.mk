@@ -188,13 +188,17 @@ $(BUILD)/%/scan_chains.tsv: $(BUILD)/%/final.odb $(call stamp,flow/eco_chains.tc
 $(foreach level,$(PARTITIONS) segment_lsu,layout-$(level)):
 	$(MAKE) --no-print-directory layout LEVEL=$(patsubst layout-%,%,$@)
 
-# Every whole run and the project's own checks go, whatever the others gave.
+# Release 2.0's levels are rebuilt and held to their release checksums, then the ECO of release 2.1
+# runs on the routed top. Every whole run, the project's own checks on the ECO'd assembly and the
+# hand-off go, whatever the others gave.
 signoff:
 	$(MAKE) -j2 $(foreach p,$(PARTITIONS),layout-$(p))
 	$(MAKE) --no-print-directory layout-segment_lsu
 	@failed=0; \
-	for level in $(PARTITIONS) segment_lsu; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || failed=1; done; \
-	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory release-gds RELEASE_NAME=2.0 || failed=1; \
+	$(MAKE) --no-print-directory eco-synth eco-layout eco-views || failed=1; \
+	for level in $(PARTITIONS) segment_lsu segment_lsu_eco; do $(MAKE) --no-print-directory signoff-full LEVEL=$$level || failed=1; done; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	test $$failed -eq 0
 
@@ -202,13 +206,16 @@ signoff:
 # Every level's GDS, abstract, timing views, netlist, parasitics and
 # constraints, with pin orders, budgets and the flat timing and IR reports,
 # in build/handoff. The reports come from the last whole sign-off runs and
-# own checks, and each run must have read the GDS that is handed off.
+# own checks, and each run must have read the GDS that is handed off. The
+# top is release 2.1's ECO'd top (HANDOFF_TOP=segment_lsu gives release
+# 2.0's).
+HANDOFF_TOP ?= segment_lsu_eco
 .PHONY: handoff
 handoff: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds \
   $(BUILD)/$(level)/views/$(level).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(c).lib)) \
-  $(BUILD)/segment_lsu/final/segment_lsu.gds $(BUILD)/segment_lsu/views/segment_lsu.lef \
-  $(foreach c,$(VIEW_CORNERS),$(BUILD)/segment_lsu/views/segment_lsu_$(c).lib)
-	python3 flow/handoff.py --build $(BUILD) --out $(BUILD)/handoff
+  $(BUILD)/$(HANDOFF_TOP)/final/segment_lsu.gds $(BUILD)/$(HANDOFF_TOP)/views/segment_lsu.lef \
+  $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(HANDOFF_TOP)/views/segment_lsu_$(c).lib)
+	python3 flow/handoff.py --build $(BUILD) --out $(BUILD)/handoff --top-layout $(BUILD)/$(HANDOFF_TOP) --top-run $(HANDOFF_TOP)
 
 # Partitions run side by side, four threads each.
 $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/%): THREADS = 4
