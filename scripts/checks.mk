@@ -29,7 +29,8 @@ scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
 $(foreach level,$(CHECK_LEVELS),scan-shift-$(level)):
 	python3 scripts/scan_shift.py $(patsubst scan-shift-%,%,$@) \
 	  $(SCAN_NETLIST_$(patsubst scan-shift-%,%,$@)) $(SCAN_PARTS_$(patsubst scan-shift-%,%,$@)) \
-	  $(if $(SCAN_CHAINS_$(patsubst scan-shift-%,%,$@)),--chains $(SCAN_CHAINS_$(patsubst scan-shift-%,%,$@)))
+	  $(if $(SCAN_CHAINS_$(patsubst scan-shift-%,%,$@)),--chains $(SCAN_CHAINS_$(patsubst scan-shift-%,%,$@))) \
+	  $(if $(SPARE_ECO_$(patsubst scan-shift-%,%,$@)),--eco $(SPARE_ECO_$(patsubst scan-shift-%,%,$@)))
 
 # FLAT TIMING
 # Each level's final netlist and parasitics; one mode and corner a session.
@@ -47,7 +48,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),flat-timing-$(session))
 define flat_session
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@echo "$(1) $(2) $(3): log in $(4)"
-	@$(flat_inputs) MODE=$(2) CORNER=$(3) $(STA_RUN) scripts/$(1).tcl > $(4) 2>&1; \
+	@$(flat_inputs) ECO_PLAN=$(SPARE_ECO_segment_lsu) MODE=$(2) CORNER=$(3) $(STA_RUN) scripts/$(1).tcl > $(4) 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Error)' $(4); exit $$status
 endef
 

@@ -112,14 +112,35 @@ read_parasitics
 # CLOCK ARRIVALS
 # Clock pins of every flop, macros and clock gates left out, and the early
 # and late arrival of the rising clock at each.
-# Spare flops have their clock pins tied low, so they are counted apart.
+# Spare flops have their clock pins tied low, so they are counted apart,
+# but for those that an ECO plan (ECO_PLAN) puts to use.
+proc used_spares {} {
+  set used {}
+  if {![info exists ::env(ECO_PLAN)] || $::env(ECO_PLAN) eq ""} {
+    return $used
+  }
+  set handle [open $::env(ECO_PLAN)]
+  foreach line [split [read $handle] \n] {
+    set name [lindex [split $line \t] 0]
+    if {[string match spare_* $name]} {
+      lappend used $name
+    }
+  }
+  close $handle
+  if {[llength $used] == 0} {
+    error "ECO plan $::env(ECO_PLAN) names no spare"
+  }
+  return [lsort -unique $used]
+}
+
 proc flop_clock_pins {} {
   set pins {}
   set ::spare_flops 0
+  set used [used_spares]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [get_cells -of_objects $pin]
     set cell [get_property $instance ref_name]
-    if {[string match spare_* [get_name $instance]]} {
+    if {[string match spare_* [get_name $instance]] && [get_name $instance] ni $used} {
       incr ::spare_flops
     } elseif {![string match fakeregfile_* $cell] && ![string match ICG* $cell]} {
       lappend pins $pin

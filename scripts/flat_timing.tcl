@@ -70,4 +70,32 @@ close $file
 result [expr {$reached > 0 && $reached == [llength $pins]}] \
   "clocks: $reached of [llength $pins] flops reached by a clock, arrivals in clock_arrivals.tsv ($::spare_flops spare flops tied off)"
 
+# FUNCTIONAL PATHS
+# Functional mode times the scan inputs and the scan links as ordinary
+# paths, and one of them can be the worst. The worst path that starts at
+# no scan port and ends at no scan input of a flop is given beside it.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in* scan_en}]
+  set_false_path -to [get_pins -hierarchical */SI]
+  foreach {check side} {setup max hold min} {
+    set slack ""
+    foreach candidate [find_timing_paths -path_delay $side -group_path_count 1] {
+      set candidate_slack [get_property -object_type path_end $candidate slack]
+      if {$slack eq "" || $candidate_slack < $slack} {
+        set slack $candidate_slack
+        set start [get_full_name [get_property -object_type path_end $candidate startpoint]]
+        set end [get_full_name [get_property -object_type path_end $candidate endpoint]]
+      }
+    }
+    if {$slack eq ""} {
+      result 0 "functional $check: no constrained path"
+      continue
+    }
+    set report [file join $out functional_$check.rpt]
+    report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
+    result [expr {$slack >= 0}] [format "functional %s: worst slack %.1f ps, worst path %s -> %s (%s)" \
+      $check $slack $start $end [file tail $report]]
+  }
+}
+
 finish

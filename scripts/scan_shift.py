@@ -384,6 +384,7 @@ def main():
     parser.add_argument("--chains", help="chain report (default build/LEVEL/scan_chains.rpt)")
     parser.add_argument("--work", help="build folder (default build/checks/scan_shift/LEVEL)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--eco", help="ECO plan whose spares are in use and belong on the chains")
     arguments = parser.parse_args()
     level = arguments.level
     work = os.path.abspath(arguments.work or os.path.join(ROOT, "build", "checks", "scan_shift", level))
@@ -405,6 +406,18 @@ def main():
     except (OSError, Fail, ValueError, IndexError) as error:
         item(False, "netlist or chain report unreadable: %s" % error)
         return 1
+    used = set()
+    if arguments.eco:
+        try:
+            with open(arguments.eco) as handle:
+                rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            item(False, "ECO plan unreadable: %s" % error)
+            return 1
+        if not rows or rows[0][:3] != ["instance", "pin", "net"]:
+            item(False, "ECO plan %s has no header of instance, pin and net" % arguments.eco)
+            return 1
+        used = {row[0] for row in rows[1:] if row[0].startswith("spare_")}
     scan_ins = [bit for name, direction, bits in modules[level].ports if name == "scan_in" for bit in bits]
     if not scan_ins:
         item(False, "has no scan_in port")
@@ -427,7 +440,7 @@ def main():
         chains[scan_in] = (out_port, flops, inversions)
     for name, module in sorted(modules.items()):
         flops = {instance for cell, instance, pins in module.instances if FLOP.match(cell)}
-        spares = {instance for instance in flops if instance.startswith("spare_")}
+        spares = {instance for instance in flops if instance.startswith("spare_") and instance not in used}
         flops -= spares
         if not flops:
             continue
