@@ -78,8 +78,8 @@
       "+test=rf_stall,done_stall",
       "+test=l2_pressure,partition_counter_edges",
       "+test=counters,counter_writes,counter_edges",
-      "+test=reset_core,reset_axi",
-      "+test=reset_beats,reset_only"
+      "+test=reset_core,reset_axi,reset_beats,reset_only",
+      "+test=serial_basic,serial_toggle,serial_resets,serial_register,serial_workload"
     ]
   },
   "spec": "doc/specification.rst",
