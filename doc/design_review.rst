@@ -229,3 +229,75 @@ top's own. ``counter_edges`` and ``partition_counter_edges`` add one-cycle stall
 read edges of every counter (R1), single strobe bits under a running stall (R1, R2) and partial
 writes in a reset of each domain alone (R5). The spare cells of release 2.0 change no unit, port or
 clock, so they add no row.
+
+Release 2.1
+-----------
+
+The serial-issue mode of release 2.1 (CTRL bit 2) was given, as the interface's new text and the ECO
+plan of run record *Release 2.1* and nothing else, to a reviewer who had no part in it. It worked the
+mode changes, each reset alone, the crossing from axi_aclk to clk, setup and hold of the new paths at
+both corners and the reach of the spare groups through both texts. The rows below are its findings.
+Rows S1 to S3 rest on what the plan said of two nets, which was too little: the nets behave as the
+rule needs, so the layout did not change, and the plan now describes them. Serial runs are the
+ECO's bench run ``serial_basic,serial_toggle,serial_resets,serial_register,serial_workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - If the hold's idle net (the D of ``status_idle``) already counted the completion taken at an
+       edge c, ``uop_issue_ready`` would be 1 after c and the next micro-op could be taken at c + 1,
+       one edge early.
+     - high
+     - None needed. The net is computed from the registers as they stand in the cycle, and
+       ``uop_done_valid`` is still 1 in the cycle whose edge takes the completion, so the unit reads
+       busy up to c and idle from c + 1. The plan now says so (note 1 of its signal table).
+     - Serial runs (``uop_issue_ready`` checked at every clk edge against the rule, no take before
+       c + 2); sign-off fault ``serial_ready_early``; equiv and rtl of the ECO'd top against the
+       patched RTL
+   * - S2
+     - If the idle net depended on ``uop_issue_valid``, the hold would put four gates behind the
+       intake counter on the top's limiting setup path, about 150 ps at SS.
+     - high
+     - None needed. The idle net comes from registers, and ``uop_issue_valid`` reaches the hold only
+       through the taken net into the OAI22, which ends at the AO32's clear pins, shorter than the
+       counter path into its A pins.
+     - ECO run 4 of run record *Release 2.1* (worst setup as release 2.0's, +39.1 ps in the flow's
+       timing); sign-off slack of ``segment_lsu_eco``
+   * - S3
+     - If ``rdata_q`` were loaded every cycle, a CTRL read held by RREADY at 0 would see bit 2 change
+       when a CTRL write set SERIAL, against AXI's rule that RDATA holds while RVALID waits.
+     - medium
+     - None needed. ``rdata_q`` is clocked through u_config's read clock gate, which opens only in the
+       cycle after an address handshake, and the read-back term joins its data input.
+     - Equiv and rtl of the ECO'd top (the gate and the data input of ``rdata_q`` against the patched
+       RTL). No bench run holds RREADY low across a SERIAL write; this is listed as open.
+   * - S4
+     - The interface's row for SERIAL set while micro-ops are outstanding said ``uop_issue_ready`` is
+       0 from s + 1 and also can be 1 after c + 1, which contradict when the last completion is at s.
+     - low
+     - The row now says that the rule holds for every value set from s + 1.
+     - Serial runs (a set with one micro-op outstanding, its completion at several edges around s)
+   * - S5
+     - The interface said every port behaves as in release 2.0 with SERIAL at 0, but the chain of
+       ``scan_in[11]`` holds one more flop, so shifted data comes out one cycle later and inverted.
+     - low
+     - The text now says every functional port, and gives the chain's 109 flops.
+     - Scan shift through every chain of the ECO'd top (``make eco-checks``)
+   * - S6
+     - Edge names e, f and s were not defined in the reset rows, e stood for a clk edge in one row and
+       an axi_aclk edge in the next, and "falls together" read as a falling edge.
+     - low
+     - Each row now defines its edges, and the text says "coincides with".
+     - Serial runs (``serial_resets``)
+
+The reviewer also estimated the two scan links around the new flop at 8 and 12 ps of hold at FF in
+shift mode, close but not failing. They are timed by the ECO'd top's sign-off in shift mode and by the
+flat timing's shift sessions.
+

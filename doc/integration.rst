@@ -2,9 +2,12 @@ Stevensite-LSU integration notes
 ================================
 
 The unit is delivered as one hard block, ``segment_lsu``, with the memory port and the four lane slices
-already assembled inside it. The block is release 2.0: release 1.1's function (saturating, writable
-stall counters) as the RTL of record, every level implemented anew with spare cells for metal-only
-changes, and the same outline, pins and pin order as releases 1.0 and 1.1. These notes say what the
+already assembled inside it. The block is release 2.1: release 2.0 with CTRL bit 2 (SERIAL), a mode
+that takes one micro-op at a time, added as a metal-only change of the top from its spare cells.
+Release 2.0 carries release 1.1's function (saturating, writable stall counters) as the RTL of
+record, with every level implemented anew with spare cells, and the same outline, pins and pin order
+as releases 1.0 and 1.1. Release 2.1 keeps release 2.0's base layers at every level and its metal at
+the partitions, so only the top's metal and via masks differ. These notes say what the
 core's integration receives, how the block is placed, clocked, reset, powered and tested, and what
 the timing views assume. The ports and registers are specified in the interface specification, and
 the budgets behind the port timing in the partition port budgets note.
@@ -168,7 +171,15 @@ A metal-only change uses them as follows:
   net of the nearest group, and its output left open.
 - The change is judged by the sign-off command's ``[frozen]`` check with ``base_layers`` kept, on
   the level's routed database as the start. The spare cells are already in the start, so the check
-  needs no exception for them.
+  needs no exception for a used gate. A spare flop put on a clock tree is a new sink, and the
+  ``clock_tree`` item needs it listed as an exception.
+
+Release 2.1 used ten spares of the top's groups g02, g03 and g04 in the control column (run record
+*Release 2.1*): four in g02 (INVx2, OAI22, INVx4, OR2), four in g03 (one SDFHx1, INVx4, AOI22, AND2)
+and two in g04 (AND2, OR2). The top's spare list in the package marks them in its ``use`` column.
+The top has 374 spares left (tie cells aside), 47 flops among them. Of the 16 cells of a group that
+a change can use, g02 and g03 keep 12 each (g03 one flop) and g04 keeps 14, and the 21 other groups
+are complete. The partitions' spares are all free.
 
 Open points
 -----------

@@ -83,3 +83,55 @@ read-back are axi_aclk to axi_aclk (2,133 ps), and the bit reaches the ready log
 axi_aclk to clk crossing (1,067 ps). The hold path from ``uop_issue_valid`` keeps the hold buffer in
 front of ``uop_issue_ready`` that release 2.0 placed. Spare buffers are left for setup or hold
 misses, if the routed paths show any.
+
+ECO runs
+--------
+
+The ECO is one stage, ``flow/spare_eco.tcl``, on release 2.0's ``final.odb`` (make target
+``eco-layout``, results in ``build/segment_lsu_eco``). Each run below decided something. Timing is the
+flow's own, on its extraction; sign-off's figures are in section *Results*.
+
+1. The router's edit session (the one that release 1.1's functional ECO used) took the fill out
+   as soon as it opened (``The fillers are out. filler_placement puts them back once the design is
+   routed``). Fill is part of the base layers, so that session cannot serve. Held by dont_touch, the
+   fill made the session's legalizer stop (``DPL-0038 Utilization greater than 100%, impossible to
+   legalize: 8718 sites short``). The stage now uses the plain incremental global route
+   (``global_route -start_incremental`` and ``-end_incremental``) and one ``detailed_route``, which
+   moves no cell.
+2. The spares and their tie nets are dont_touch from release 2.0's flow, so the first reconnection
+   stopped (``ODB-0370``, then ``ODB-0372``). The stage frees each used spare and each net that it
+   changes, and marks them dont_touch again after the edit.
+3. First complete run, with the hold behind the next value of ``uop_issue_ready`` through an AND2.
+   The 24 planned nets were routed in 2 s with no router, antenna or wiring fault, and a comparison
+   of the NETS sections of the two DEFs found no other net changed. The top's worst setup fell from
+   +39.1 to +33.0 ps, on the path that already limited release 2.0:
+
+   ::
+
+     uop_issue_valid (in)                480.0 input delay
+     _21388_/Y (AND2x2)                   taken
+     _27874_ .. _27878_ (FAx1 x 3)        intake count, next value
+     _28689_/Y (AO32x1), _28690_/Y (INV)  next uop_issue_ready
+     spare_segment_lsu_g02_and2/Y          +30.2 ps  (the ECO's AND2)
+     hold9272/Y (HB1xp67)
+     u_sequencer.u_intake.uop_issue_ready$_DFF_P_/D      slack 33.0 ps (MET)
+
+4. The plan was changed (commit 9a7e637) so that the hold joins the AO32's clear pins beside the reset
+   (``OR2(ready reset, held)`` into B1 and B2). The counter path is then as in release 2.0: worst setup
+   +39.1 ps and hold +10.1 ps in the flow's timing, the same as release 2.0's final stage, with 25
+   nets changed (15 existing, 10 new) and no other.
+
+Sign-off of the first ECO layout found one fault of the configuration, not of the layout. The first
+``[frozen]`` table listed all ten used spares as exceptions, and the check failed:
+``fail listed: 9 frozen.except names that match no change``. Only the serial flop changes a kept
+kind (``clock_tree: frozen.except allows 1 changes``), because the other spares keep their cell and
+place. The exception list now holds the flop alone, and the other nine are named with their use in a
+comment. With it, ``frozen`` passes 6 of 6 items, with ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted`` at 25.
+
+The project's scan shift check failed on the ECO'd top at first: ``FAIL scan_shift segment_lsu module
+segment_lsu: 48 spare flops, 1 of them on chains``. It held every spare flop off the chains. It now
+reads the ECO plan (``--eco``), counts the planned spare flop among the level's flops, and passes:
+``4844 of 4844 flops on chains``, ``47 spare flops, 0 of them on chains`` and ``scan_in[11] ->
+scan_out[11]: 109 flops, 111 inversions, 64 of 64 bits out after 109 cycles``. The flat timing's
+clock count reads the same plan.
