@@ -39,24 +39,3 @@ proc repair_routed {setup_margin hold_margin rules} {
 proc balance_clock_trees {} {
   repair_clock_tree -judge_by skew
 }
-
-# FUNCTIONAL ECO
-# The routed database takes on a new netlist: registers, blocks and ports
-# get the new netlist's signals, cells that still serve are kept, and new
-# cells get a place near their loads. Returns the count of nets with other
-# pins.
-proc take_netlist {file top} {
-  update_netlist -top $top $file
-}
-
-# Opens a session of edits on a routed database, before the edits.
-proc open_edit_session {} {
-  follow_edits
-}
-
-# Legal places for the cells that changed, and global and detailed routes
-# for the nets that changed. Returns a dict of overflow, edges and
-# violations.
-proc place_and_route_edits {route_args} {
-  follow_edits -detailed -route_args $route_args
-}
