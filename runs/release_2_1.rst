@@ -91,15 +91,13 @@ The ECO is one stage, ``flow/spare_eco.tcl``, on release 2.0's ``final.odb`` (ma
 ``eco-layout``, results in ``build/segment_lsu_eco``). Each run below decided something. Timing is the
 flow's own, on its extraction; sign-off's figures are in section *Results*.
 
-1. The router's edit session (the one that release 1.1's functional ECO used) took the fill out
-   as soon as it opened (``The fillers are out. filler_placement puts them back once the design is
-   routed``). Fill is part of the base layers, so that session cannot serve. Held by dont_touch, the
-   fill made the session's legalizer stop (``DPL-0038 Utilization greater than 100%, impossible to
-   legalize: 8718 sites short``). The stage now uses the plain incremental global route
-   (``global_route -start_incremental`` and ``-end_incremental``) and one ``detailed_route``, which
-   moves no cell.
+1. The router's own edit session, which release 1.1's functional ECO used, takes the fill out as
+   soon as it opens, and with the fill held it stopped in legalization, 8,718 sites short (the log
+   lines are in ``tools/README.rst``). Fill is part of the base layers, so that session cannot serve. The stage now
+   uses the plain incremental global route (``global_route -start_incremental`` and
+   ``-end_incremental``) and one ``detailed_route``, which moves no cell.
 2. The spares and their tie nets are dont_touch from release 2.0's flow, so the first reconnection
-   stopped (``ODB-0370``, then ``ODB-0372``). The stage frees each used spare and each net that it
+   stopped, first on a spare's pin and then on its tie net. The stage frees each used spare and each net that it
    changes, and marks them dont_touch again after the edit.
 3. First complete run, with the hold behind the next value of ``uop_issue_ready`` through an AND2.
    The 24 planned nets were routed in 2 s with no router, antenna or wiring fault, and a comparison
