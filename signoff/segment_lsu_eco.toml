@@ -94,6 +94,22 @@ max = 25
 # The faults of the serial mode act on the patched copy. Release 2.0's faults of the top are planted in
 # rtl/ and carried into the copy by make eco-sources.
 [[fault]]
+patch = "tests/cases/faults/serial_bit_ignored.patch"
+fails = "bench:run/test=serial_basic,serial_toggle,serial_resets,serial_register,serial_workload"
+
+[[fault]]
+patch = "tests/cases/faults/serial_ready_early.patch"
+fails = "bench:run/test=serial_basic,serial_toggle,serial_resets,serial_register,serial_workload"
+
+[[fault]]
+patch = "tests/cases/faults/serial_axi_reset_kept.patch"
+fails = "bench:run/test=serial_basic,serial_toggle,serial_resets,serial_register,serial_workload"
+
+[[fault]]
+patch = "tests/cases/faults/serial_core_reset_clears.patch"
+fails = "bench:run/test=serial_basic,serial_toggle,serial_resets,serial_register,serial_workload"
+
+[[fault]]
 patch = "tests/cases/faults/counter_wraps.patch"
 build = "make eco-sources"
 fails = "bench:run/test=counters,counter_writes,counter_edges"
