@@ -590,5 +590,38 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release_2_0
+   * - 12-22 03:37
+     - segment_lsu_eco
+     - plan 3c0e6ec, ECO stage in trial
+     - metal-only ECO, first complete run: 24 planned nets routed, no other net changed, no cell changed; the hold's AND2 costs the limiting path 6.1 ps (flow's timing)
+     - +33.0
+     - 0
+     - +10.1
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_1
+   * - 12-22 03:40
+     - segment_lsu_eco
+     - plan 9a7e637
+     - hold joined at the ready logic's clear pins: 25 nets, flow's timing as release 2.0's
+     - +39.1
+     - 0
+     - +10.1
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_1
+   * - 12-22 04:38
+     - segment_lsu_eco
+     - b7e875f, RTL patch in trial
+     - sign-off of timing, layout and decks groups: all pass; logic groups pass once the frozen exceptions hold the serial flop alone
+     - +45.0
+     - 0
+     - +9.0
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_1
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

@@ -44,3 +44,20 @@ segment_lsu,setup_slack_ns,0.045044
 segment_lsu,synth_cells,16582
 segment_lsu,timed_endpoints,31546
 segment_lsu,wire_length_um,232619
+segment_lsu_eco,bench_cycles,2129
+segment_lsu_eco,bench_seg2_load_interval_cycles,8
+segment_lsu_eco,bench_seg8_load_interval_cycles,64
+segment_lsu_eco,bench_serial_seg2_load_interval_cycles,53
+segment_lsu_eco,bench_serial_seg8_load_interval_cycles,119
+segment_lsu_eco,cell_area_um2,3428.4
+segment_lsu_eco,core_area_um2,36514.9
+segment_lsu_eco,die_area_um2,36641.6
+segment_lsu_eco,excepted_endpoints,0
+segment_lsu_eco,exceptions,1
+segment_lsu_eco,hold_slack_ns,0.009015
+segment_lsu_eco,period_ns,1.06667
+segment_lsu_eco,power_mw,172.625
+segment_lsu_eco,setup_slack_ns,0.045019
+segment_lsu_eco,synth_cells,16697
+segment_lsu_eco,timed_endpoints,31551
+segment_lsu_eco,wire_length_um,232826
