@@ -15,7 +15,7 @@ FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/models/*
 .PHONY: eco-sources eco-synth eco-layout eco-views eco-checks eco-spare-check
 eco-sources: $(ECO_SOURCES)/.patched
 eco-synth: $(ECO_RESULTS)/synth/synth.v
-eco-layout: $(ECO_RESULTS)/final/segment_lsu.gds $(ECO_RESULTS)/final.png $(ECO_RESULTS)/scan_chains.rpt
+eco-layout: $(ECO_RESULTS)/final/segment_lsu.gds $(ECO_RESULTS)/final.png $(ECO_RESULTS)/eco.png $(ECO_RESULTS)/scan_chains.rpt
 eco-views: $(ECO_RESULTS)/views/segment_lsu.lef $(foreach c,$(VIEW_CORNERS),$(ECO_RESULTS)/views/segment_lsu_$(c).lib)
 
 # PATCHED COPY
@@ -76,6 +76,12 @@ $(ECO_RESULTS)/final/segment_lsu.gds: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/fi
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_RESULTS)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_RESULTS)/logs/gds.log; rm -f $@; exit 1; }
 	python3 flow/gds_dates.py $@ >> $(ECO_RESULTS)/logs/gds.log || { rm -f $@; exit 1; }
+
+# The ECO's nets alone, over the control column.
+$(ECO_RESULTS)/eco.png: $(ECO_RESULTS)/final.odb $(call stamp,flow/eco_picture.tcl)
+	LEVEL=segment_lsu RESULTS=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+	$(PICTURE_RUN) -gui flow/eco_picture.tcl > $(ECO_RESULTS)/logs/picture_eco.log 2>&1 \
+	|| { tail -n 20 $(ECO_RESULTS)/logs/picture_eco.log; exit 1; }
 
 $(ECO_RESULTS)/final.png: $(ECO_RESULTS)/final.odb $(call stamp,flow/picture.tcl)
 	LEVEL=segment_lsu RESULTS=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) STAGE=final \
