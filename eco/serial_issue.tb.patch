@@ -1,7 +1,7 @@
 diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 --- a/tb/segment_lsu_tb.sv
 +++ b/tb/segment_lsu_tb.sv
-@@ -148,6 +148,50 @@
+@@ -148,6 +148,51 @@
    longint taken_data_cycle;
    longint taken_read_cycle;
  
@@ -34,6 +34,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 +  int ready_rule;                              // uop_issue_ready after the edge before, -1 when either value is allowed
 +  int rule_cause;
 +  bit ready_failing;
++  bit take_failing;
 +  int rule_outstanding;
 +  longint rule_edge;
 +  longint rule_take_edge;
@@ -52,7 +53,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
    lsu_random stimulus;
    string test_name;
    int limit_steps [4] = '{3, 0, 100, 17};
-@@ -523,6 +567,157 @@
+@@ -523,6 +568,160 @@
      end
    end
  
@@ -120,10 +121,13 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 +        reset_high_edge = board.cycle;
 +      end
 +      if (known_check && taken && serial_before && (outstanding != 0 || last_done_edge == board.cycle - 1)) begin
-+        if (last_take_edge != board.cycle - 1) begin
++        if (!take_failing) begin
 +          board.error($sformatf("micro-op taken at edge %0d under SERIAL with %0d outstanding, the last taken at edge %0d and the last completion taken at edge %0d",
 +                                board.cycle, outstanding, last_take_edge, last_done_edge));
 +        end
++        take_failing = 1'b1;
++      end else if (taken) begin
++        take_failing = 1'b0;
 +      end
 +      if (serial_held && uop_issue_valid && uop_issue_ready !== 1'b1) begin
 +        serial_holds++;
@@ -210,7 +214,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
    // RUN CONTROL
    task automatic stop_run();
      $display("SUMMARY test %s seed %0d: %0d micro-ops completed, %0d write-back beats, %0d store beats, %0d lines read, %0d lines written, %0d cycles",
-@@ -695,12 +890,12 @@
+@@ -695,12 +894,12 @@
    endtask
  
    task automatic set_counting(bit enable);
@@ -225,7 +229,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
      clock(4);
      clear_seen();
    endtask
-@@ -2864,6 +3059,517 @@
+@@ -2864,6 +3063,517 @@
      drain("reset_beats axi traffic", 20000);
    endtask
  
@@ -574,7 +578,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 +    expected.push_back(first);
 +    expected.push_back(first + 1);
 +    expect_takes($sformatf("axi_aresetn first sampled low at %0d, so SERIAL clears at s = %0d, with the completion %s",
-+                           axi_low_cycle, s, early ? "taken at s - 1" : "held"), expected);
++                           axi_low_cycle, s, early ? string'("taken at s - 1") : string'("held")), expected);
 +    @(negedge axi_aclk);
 +    axi_reset_request = 1'b0;
 +    serial_on = 1'b0;
@@ -743,7 +747,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
    // RESET ONLY, FOR THE FOUR-STATE CHECK
    task automatic test_reset_only();
      clock(40);
-@@ -2908,6 +3614,39 @@
+@@ -2908,6 +3618,40 @@
      most_outstanding = 0;
      least_credits = LINE_BUFFER_ROWS;
      cycle_limit = DEFAULT_CYCLE_LIMIT;
@@ -766,6 +770,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 +    ready_rule = -1;
 +    rule_cause = 0;
 +    ready_failing = 1'b0;
++    take_failing = 1'b0;
 +    rule_outstanding = 0;
 +    rule_edge = 0;
 +    rule_take_edge = 0;
@@ -783,7 +788,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
      clear_seen();
      quiet_ports();
      if (!$value$plusargs("test=%s", tests)) begin
-@@ -2954,6 +3693,11 @@
+@@ -2954,6 +3698,11 @@
          "reset_axi": test_reset_axi();
          "reset_beats": test_reset_beats();
          "reset_only": test_reset_only();
