@@ -262,6 +262,11 @@ before k and its completion is taken at edge k or later.
   edge a keeps ``uop_issue_ready`` at 0 from edge a.
 - If the last outstanding completion is taken at edge c, ``uop_issue_ready`` is 0 after edge c and can
   be 1 after edge c + 1, and the next micro-op can be taken at edge c + 2 at the earliest.
+- With nothing outstanding the unit holds no micro-op, and release 2.0 then sets ``uop_issue_ready``
+  at every edge outside reset. So after edge c + 1 it is exactly 1 unless a reset acts.
+
+CTRL bits 31 to 3 read 0. While ``rst_n`` is first sampled low at edge e, the serial rule still holds
+for the values set at e and e + 1, and release 2.0's reset rule holds from e + 2.
 
 SERIAL is written like CTRL's other bits. Let h be the axi_aclk edge of the later of the write's two
 handshakes (AW and W), as for the counters. SERIAL takes the written value at edge h + 1, where BVALID
@@ -296,6 +301,10 @@ a CTRL write with ``axi_wstrb[0]`` at 0     SERIAL keeps its value, as do bits 0
                                             the first micro-op can be taken at edge f + 4, and
                                             ``uop_issue_ready`` is 0 from that edge until the
                                             edge after its completion is taken
+a CTRL write at axi_aclk edge e - 1 of      a write whose later handshake is at e - 1 sets
+``axi_aresetn``                             SERIAL at edge e, and the reset clears it at e + 1,
+                                            so the issue port follows the written value for
+                                            the two clk edges from the one after e
 ``axi_aresetn`` alone while SERIAL is 1     with e the axi_aclk edge at which
 and a micro-op waits                        ``axi_aresetn`` is first sampled low, SERIAL is
                                             cleared at edge e + 1, which coincides with a clk
