@@ -108,7 +108,8 @@ memory port                 1 %                   0.79 %, 0.81 %               1
 lane slice                  1 %                   0.80 %, 0.74 %               12-22 00:58
 =========================== ===================== ============================ =============
 
-The runs are those of release 2.0's release run (commit 2474b6e, run record *Release 2.0*). The drop
+The runs are those of release 2.0's release run (commit 2474b6e, run record *Release 2.0*); release
+2.1's run of the ECO'd top gave the same top figures. The drop
 rests on the workload run's power (172.6 mW at TT, at the 937.5 MHz clock) with every SRAM macro
 counted at 4 mW. The SRAM macros have a typical model only, so these figures are estimates.
 
@@ -125,11 +126,13 @@ chains                         domain          flops
 ``scan_in[7:0]``, slices       ``clk``         2,148 each
 ``scan_in[9:8]``, memory port  ``clk``         3,862 each
 ``scan_in[10]``, top           ``clk``         4,735
-``scan_in[11]``, configuration ``axi_aclk``    108
+``scan_in[11]``, configuration ``axi_aclk``    109 (108 in release 2.0)
 ============================== =============== ==========
 
-The scan flops feed the chain from their inverted output. Every chain passes an even number of
-inverting stages, so the shifted data leaves it as it went in. The project's scan shift simulation of
+The scan flops feed the chain from their inverted output. In release 2.0 every chain passes an even
+number of inverting stages, so the shifted data leaves it as it went in. Release 2.1's serial flop
+joins ``scan_in[11]`` from its inverted output too, so that chain now passes 111 inverting stages and
+its data leaves inverted; test patterns for it must be generated from the ECO'd netlist. The project's scan shift simulation of
 the final netlists counts these stages and checks every bit at the end of each chain.
 
 Spare cells
@@ -188,6 +191,8 @@ The README lists what is still open. For the integration the one that matters is
 at the end of the top's global routing (535 tracks in the band, against the adjusted capacity). The
 block's detailed routing is clean, so it does not reach the core, but a metal-only change inside the
 band has little room, and the band's spare groups should be used for changes of the band's own
-logic only. The least setup margin at sign-off is 13.5 ps, in the memory port, the least in flat
-timing 19.4 ps, and the least slice-budget spare 13.3 ps, all at SS. The stall counters saturate and
-can be written since release 1.1, so software that reads them must know which release it runs on.
+logic only. Release 2.1's change stayed in the control column for that reason. The least setup
+margin at sign-off is 13.5 ps, in the memory port, the least in flat timing 19.2 ps (38.7 ps on
+functional paths, the scan inputs aside), and the least slice-budget spare 13.3 ps, all at SS. The
+stall counters saturate and can be written since release 1.1, and CTRL bit 2 exists since release
+2.1, so software that uses either must know which release it runs on.

@@ -248,7 +248,8 @@ CTRL bit 2 (SERIAL) is new in release 2.1, which makes the change as a metal-onl
 *Release 2.1*). In release 2.0 the bit reads 0 and a write to it has no effect. SERIAL lets the core
 run a memory sequence one micro-op at a time, so that an ordering fault can be told apart from a
 throughput one. With SERIAL at 0 every functional port behaves exactly as in release 2.0, cycle for
-cycle. The ECO adds one flop to the chain of ``scan_in[11]``, which now holds 109 flops.
+cycle. The ECO adds one flop to the chain of ``scan_in[11]``, which now holds 109 flops and
+delivers the shifted data inverted.
 
 While SERIAL is 1, the unit takes a micro-op only when every micro-op that it took earlier has
 completed, that is, when the completion of each has been taken on ``uop_done``. ``uop_issue_ready``
