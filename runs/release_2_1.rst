@@ -133,3 +133,153 @@ reads the ECO plan (``--eco``), counts the planned spare flop among the level's 
 ``4844 of 4844 flops on chains``, ``47 spare flops, 0 of them on chains`` and ``scan_in[11] ->
 scan_out[11]: 109 flops, 111 inversions, 64 of 64 bits out after 109 cycles``. The flat timing's
 clock count reads the same plan.
+
+Tests
+-----
+
+The bench patch (``eco/serial_issue.tb.patch``) was written from the interface's new text by an
+engineer who did not write the RTL patch, and committed before it (d09c479, then bd2fa03). It adds
+five tests and a monitor that, while SERIAL is in effect, checks ``uop_issue_ready`` after every clk
+edge against the rule (0 while a micro-op is outstanding or taken at the edge, 1 otherwise) and
+flags any micro-op taken while one is outstanding. It follows each CTRL write and ``axi_aresetn`` to
+the clk edge s.
+
+=================== ================================================================================
+test                checks
+=================== ================================================================================
+serial_basic        SERIAL at 0 first (release 2.0's ready with up to three micro-ops in flight), then
+                    SERIAL set before traffic: 64 mixed loads and stores with vl = 0 and reserved nf
+                    among them, random back-pressure and ``uop_done_ready`` held off for random spans;
+                    STALL_ISSUE equals the stalls seen at the ports
+serial_toggle       a set with micro-ops first offered at s - 1 to s + 2 and a clear with the
+                    completion at s - 2 to s + 1 or held, each with exact take edges; then SERIAL
+                    toggled at random under 64 micro-ops
+serial_resets       ``rst_n`` alone twice mid-traffic (SERIAL stays, first micro-op offered in the
+                    first cycle out of reset and taken at f + 4), ``axi_aresetn`` alone with the
+                    completion held or taken at s - 1, and the first AXI write and read after it
+serial_register     reset value 0x1, writes and read-back, strobes 1110, 0000 and 0110 that change
+                    nothing, reads at h and h + 1, and STALL_ISSUE = c + 1 - a for a held micro-op
+serial_workload     the workload with SERIAL at 1, which prints its intervals as figures
+=================== ================================================================================
+
+On release 2.0's RTL each new test fails and the twelve old runs pass. The first failing lines
+(Verilator):
+
+::
+
+  serial_basic     register 00 reads 00000001, expected 00000005 (mask ffffffff)
+  serial_toggle    uop_issue_ready is 1 after edge 44, expected 0: SERIAL is 1 with 2 outstanding,
+                   the last taken at edge 43 (SERIAL last changed at s = 43)
+  serial_resets    uop_issue_ready is 1 after edge 49, expected 0: SERIAL is 1 and a micro-op is taken
+                   at that edge (SERIAL last changed at s = 43)
+  serial_register  SERIAL written 1: 3 of three micro-ops taken behind a held completion port, expected 1
+  serial_workload  uop_issue_ready is 1 after edge 47, expected 0: SERIAL is 1 and a micro-op is taken
+                   at that edge (SERIAL last changed at s = 43)
+
+One-cycle shifts of ``uop_issue_ready`` in scratch copies of the patched RTL (four-state simulator),
+each run with the whole bench and again with the monitor silenced so that the directed checks show
+their own lines:
+
+=========================== =====================================================================
+shift                       failing lines
+=========================== =====================================================================
+ready rises at c            monitor ``uop_issue_ready is 1 after edge 965, expected 0 ... 1
+                            outstanding``; STALL_ISSUE ``reads 86 ... expected 87``; clear ``taken at
+                            edges 360 363, expected 361 363``; the ``rst_n`` and ``axi_aresetn``
+                            checks
+ready rises at c + 2        monitor ``uop_issue_ready is 0 after edge 966, expected 1``; STALL_ISSUE
+                            ``reads 88 ... expected 87``; clear ``taken at edges 382 383, expected
+                            381 383``
+ready falls one edge late   issue-mode check ``2 of three micro-ops taken ... expected 1``;
+                            STALL_ISSUE; set ``taken at edges 168 169, expected 168``; clear; both
+                            reset checks. The monitor's take check was silent here, and it was
+                            mended after the release commit (c842e9a)
+mode change followed at s   set ``taken at edges 42 43, expected 42 43 44``; clear; ``axi_aresetn``
+mode change at s + 2        monitor ``uop_issue_ready is 1 after edge 44, expected 0 ... (s = 43)``;
+                            set, clear and ``axi_aresetn`` take edges
+=========================== =====================================================================
+
+The mode-change shifts are caught only by ``serial_toggle`` and ``serial_resets``, since the other
+tests set the bit before traffic. The register checks cannot be tripped by a shift of ready, and
+fail on release 2.0 and on the two reset faults instead.
+
+Faults, each caught by the ECO's serial bench run in sign-off's faults check (12 of 12 with
+release 2.0's eight):
+
+=========================== ===================================================================
+fault                       first failing line
+=========================== ===================================================================
+serial_bit_ignored          ``uop_issue_ready is 1 after edge 7742, expected 0: SERIAL is 1 and a
+                            micro-op is taken at that edge``
+serial_ready_early          ``uop_issue_ready is 1 after edge 7872, expected 0: SERIAL is 1 with 1
+                            outstanding``
+serial_axi_reset_kept       ``... SERIAL clears at s = 4323, with the completion held: micro-ops
+                            taken at edges none, expected 4325 4326``
+serial_core_reset_clears    ``register 00 reads 00000001, expected 00000005``
+=========================== ===================================================================
+
+Coverage and mutants of the patched RTL: 100 % of lines and 99.8 % of branches, 30 of 30 mutants
+of the whole draw and 18 of 20 of the control draw caught. The two survivors are release 2.0's
+(``u_exchange.g_cell[2].u_cell.rst_q_n`` stuck at 1, ``u_slice3.rst_q_n`` inverted at its output
+gate), argued in run record *Surviving mutants*. The five mutants drawn in ``uop_intake`` and
+``lsu_config`` were all caught. The bench passes on the ECO'd netlist in sign-off's gate
+simulation (24 of 24 items).
+
+Not checked, or checked only in part:
+
+- the release-2.0 rule for ``uop_issue_ready`` with SERIAL at 0 is not modelled in full; the bench
+  checks only that ready is 1 with up to three micro-ops in flight, and the equivalence checks and
+  release 2.0's runs cover the rest.
+- edges e and e + 1 of ``rst_n`` with a micro-op outstanding, and a CTRL write at edge e - 1 of
+  ``axi_aresetn``, are modelled by the bench but have no test of their own.
+- STALL_ISSUE is checked directly for one wait length, and not with counting disabled.
+- no run holds RREADY low across a CTRL write that sets SERIAL (design review S3).
+- the workload with SERIAL at 1 has no target; its intervals are figures.
+
+Results
+-------
+
+The release run is a clean ``make signoff RELEASE=1`` of commit 787d9ae in a fresh clone with an
+empty ``build/`` (RELEASE_TIMES). It rebuilt release 2.0's three levels and held them to their
+checksums:
+
+::
+
+  PASS release_gds 2.0 lane_slice: build/lane_slice/final/lane_slice.gds e21a30d1dd9f...
+  PASS release_gds 2.0 memory_port: build/memory_port/final/memory_port.gds f87a51b38979...
+  PASS release_gds 2.0 segment_lsu: build/segment_lsu/final/segment_lsu.gds 28dd968f7afe...
+
+It then ran the ECO (13 s for the stage) and gave the same ECO'd GDS as the working build
+(SHA-256 b1e3a485...), whose checksum runs/gds.sha256 now holds as release 2.1.
+
+RELEASE_VERDICTS
+
+Release 2.0 against release 2.1. Timing is sign-off's, flat timing and clocks the project's own
+checks, all from the release runs of each release but where a row says otherwise.
+
+=============================== ====================== ====================== ==================================
+figure                          release 2.0            release 2.1            note
+=============================== ====================== ====================== ==================================
+lane_slice setup / hold         +38.1 / +8.8 ps        +38.1 / +8.8 ps        the same GDS
+memory_port setup / hold        +13.5 / +5.6 ps        +13.5 / +5.6 ps        the same GDS
+top setup / hold                +45.04 / +9.0 ps       +45.02 / +9.0 ps       ``scan_in[7]`` into ``u_slice3``
+flat setup, SS                  +19.4 ps               +19.2 ps               ``scan_in[7]`` into ``u_slice3``
+flat setup, functional paths    +38.9 ps (note 1)      +38.7 ps               ``l2_req_ready`` to a memory-port
+                                                                              clock gate
+flat hold, FF                   +6.4 ps                +6.4 ps                memory-port scan link
+clock skew, SS / FF             59.3 / 41.8 ps         59.2 / 41.7 ps
+insertion delay, SS / FF        452.4 / 267.4 ps       452.4 / 267.4 ps
+top IR drop, VDD / VSS          1.53 / 0.80 %          1.53 / 0.80 %
+top power                       172.62 mW              172.62 mW              workload run, SERIAL at 0
+nets rerouted                   (none)                 25 (bound 25)          15 of release 2.0, 10 new
+spares used                     0                      10: INVx2 1, INVx4 2,  of the top's 408
+                                                       AND2 2, OR2 2, AOI22
+                                                       1, OAI22 1, SDFHx1 1
+chain ``scan_in[11]``           108 flops, 110         109 flops, 111         the other eleven unchanged;
+                                inversions             inversions             the chain now inverts
+chain ``scan_in[10]``           4,735 flops            4,735 flops            the longest
+top layout time                 213 s (stages)         13 s (ECO stage)       release run's logs
+=============================== ====================== ====================== ==================================
+
+Note 1: release 2.0's release run had no functional-path report; the figure was measured on its
+layout (the same GDS) in this release's working build.
