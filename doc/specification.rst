@@ -524,6 +524,14 @@ of a level's logic area lies farther than 17.5 um from a group (lane slice, at t
 the west and central columns), which leaves 7.5 um for the groups' shift to free sites and for cells
 near the rows' ends.
 
+After a metal-only change the rules above hold for every spare that the change's plan
+(``eco/<name>.plan.tsv``) leaves free. A spare that the plan names is in use: each pin that the plan
+names lies on its planned net, its other inputs stay tied and its other outputs open, and it keeps the
+master, place and FIXED status of the release that the change started from. A spare flop in use is on
+its clock's tree and, where the plan puts it, on a chain. The spare check reads the plan
+(``make eco-spare-check``), and its list marks each spare used or free. Release 2.1 used ten spares
+of the top (run record *Release 2.1*).
+
 Sizes
 -----
 
