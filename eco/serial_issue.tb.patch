@@ -1,7 +1,35 @@
+diff -ruN a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
+--- a/tb/axi_lite_master.sv
++++ b/tb/axi_lite_master.sv
+@@ -6,6 +6,7 @@
+   input  logic [63:0] seed,
+   input  int          ready_stall_percent,     // bready and rready
+   input  logic        offer,                   // every input active while axi_aresetn is low
++  input  logic        read_hold,               // rready held at 0
+   output logic        axi_awvalid,
+   input  logic        axi_awready,
+   output logic [7:0]  axi_awaddr,
+@@ -97,7 +98,7 @@
+   assign axi_arvalid = (offer && !axi_aresetn) ? 1'b1 : ar_valid_q;
+   assign axi_araddr = (offer && !axi_aresetn) ? 8'h00 : ar_addr_q;
+   assign axi_bready = offer ? 1'b1 : b_ready_q;
+-  assign axi_rready = offer ? 1'b1 : r_ready_q;
++  assign axi_rready = offer ? 1'b1 : (r_ready_q && !read_hold);
+ 
+   // PROTOCOL MONITOR
+   always @(posedge axi_aclk) begin
 diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 --- a/tb/segment_lsu_tb.sv
 +++ b/tb/segment_lsu_tb.sv
-@@ -148,6 +148,51 @@
+@@ -97,6 +97,7 @@
+   logic l2_request_hold;
+   int read_limit_view;
+   int axi_ready_stall_percent;
++  logic axi_read_hold;
+   logic offer_core;
+   logic offer_axi;
+   logic [63:0] offer_word;
+@@ -148,6 +149,51 @@
    longint taken_data_cycle;
    longint taken_read_cycle;
  
@@ -53,7 +81,15 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
    lsu_random stimulus;
    string test_name;
    int limit_steps [4] = '{3, 0, 100, 17};
-@@ -523,6 +568,160 @@
+@@ -303,6 +349,7 @@
+     .seed(seed),
+     .ready_stall_percent(axi_ready_stall_percent),
+     .offer(offer_axi),
++    .read_hold(axi_read_hold),
+     .axi_awvalid(axi_awvalid),
+     .axi_awready(axi_awready),
+     .axi_awaddr(axi_awaddr),
+@@ -523,6 +570,160 @@
      end
    end
  
@@ -214,7 +250,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
    // RUN CONTROL
    task automatic stop_run();
      $display("SUMMARY test %s seed %0d: %0d micro-ops completed, %0d write-back beats, %0d store beats, %0d lines read, %0d lines written, %0d cycles",
-@@ -695,12 +894,12 @@
+@@ -695,12 +896,12 @@
    endtask
  
    task automatic set_counting(bit enable);
@@ -229,7 +265,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
      clock(4);
      clear_seen();
    endtask
-@@ -2864,6 +3063,517 @@
+@@ -2864,6 +3065,578 @@
      drain("reset_beats axi traffic", 20000);
    endtask
  
@@ -637,6 +673,63 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 +    end
 +  endtask
 +
++  // A CTRL read is held with rready at 0 while a write changes SERIAL. Its data and response must not
++  // move until it is taken, and it returns the value from before the write.
++  task automatic check_serial_read_held(bit enable);
++    logic [31:0] previous;
++    logic [31:0] value;
++    logic [31:0] held_data;
++    logic [1:0] held_response;
++    int held_edges;
++    bit moved;
++    previous = ctrl_value();
++    held_edges = 0;
++    moved = 1'b0;
++    @(negedge axi_aclk);
++    axi_read_hold = 1'b1;
++    fork
++      axi_read(CTRL, value);
++      begin
++        @(posedge axi_aclk);
++        for (int waited = 0; waited < 20 && axi_rvalid !== 1'b1; waited++) begin
++          @(posedge axi_aclk);
++        end
++        held_data = axi_rdata;
++        held_response = axi_rresp;
++        fork
++          while (axi_read_hold) begin
++            @(posedge axi_aclk);
++            held_edges++;
++            if (!moved && (axi_rvalid !== 1'b1 || axi_rdata !== held_data || axi_rresp !== held_response)) begin
++              board.error($sformatf("CTRL read held at cycle %0d across a write of SERIAL = %b: RVALID %b, RDATA %h, RRESP %b, expected 1, %h, %b",
++                                    board.cycle, enable, axi_rvalid, axi_rdata, axi_rresp, held_data, held_response));
++              moved = 1'b1;
++            end
++          end
++          begin
++            axi_clock(2);
++            set_serial(enable);
++            axi_clock(3);
++            @(negedge axi_aclk);
++            axi_read_hold = 1'b0;
++          end
++        join
++      end
++    join
++
++    $display("serial_register: CTRL read taken at cycle %0d and held %0d axi_aclk edges across a write of SERIAL = %b at %0d, read %h",
++             taken_read_cycle, held_edges, enable, taken_write_cycle(), value);
++    if (taken_read_cycle >= taken_write_cycle()) begin
++      board.error($sformatf("held CTRL read taken at cycle %0d, not before the write's handshake at %0d", taken_read_cycle,
++                            taken_write_cycle()));
++    end
++    if (value !== previous) begin
++      board.error($sformatf("CTRL read held for %0d edges across a write of %h reads %h, expected %h", held_edges,
++                            ctrl_value(), value, previous));
++    end
++    axi_expect(CTRL, ctrl_value());
++  endtask
++
 +  task automatic test_serial_register();
 +    longint first_take;
 +    longint first_done;
@@ -678,6 +771,10 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
 +    axi_write(CTRL, 32'h0000_0001, 4'b1111);
 +    serial_on = 1'b0;
 +    axi_expect(CTRL, 32'h1);
++
++    // read held across the write
++    check_serial_read_held(1'b1);
++    check_serial_read_held(1'b0);
 +
 +    // read at the write's later handshake and one axi_aclk edge after it
 +    check_serial_read_edges(32'h5);
@@ -747,7 +844,15 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
    // RESET ONLY, FOR THE FOUR-STATE CHECK
    task automatic test_reset_only();
      clock(40);
-@@ -2908,6 +3618,40 @@
+@@ -2881,6 +3654,7 @@
+     axi_reset_request = 1'b1;
+     offer_core = 1'b0;
+     offer_axi = 1'b0;
++    axi_read_hold = 1'b0;
+     offer_word = '0;
+     counting = 1'b1;
+     known_check = 1'b0;
+@@ -2908,6 +3682,40 @@
      most_outstanding = 0;
      least_credits = LINE_BUFFER_ROWS;
      cycle_limit = DEFAULT_CYCLE_LIMIT;
@@ -788,7 +893,7 @@ diff -ruN a/tb/segment_lsu_tb.sv b/tb/segment_lsu_tb.sv
      clear_seen();
      quiet_ports();
      if (!$value$plusargs("test=%s", tests)) begin
-@@ -2954,6 +3698,11 @@
+@@ -2954,6 +3762,11 @@
          "reset_axi": test_reset_axi();
          "reset_beats": test_reset_beats();
          "reset_only": test_reset_only();
