@@ -276,8 +276,10 @@ ECO's bench run ``serial_basic,serial_toggle,serial_resets,serial_register,seria
      - medium
      - None needed. ``rdata_q`` is clocked through u_config's read clock gate, which opens only in the
        cycle after an address handshake, and the read-back term joins its data input.
-     - Equiv and rtl of the ECO'd top (the gate and the data input of ``rdata_q`` against the patched
-       RTL). No bench run holds RREADY low across a SERIAL write; this is listed as open.
+     - Serial runs (``serial_register`` holds a CTRL read with RREADY at 0 across a write that sets
+       SERIAL and one that clears it, and checks RDATA and RRESP at every edge; a scratch copy with the
+       read clock gate always open fails it); the AXI master's protocol monitor in every run; equiv
+       and rtl of the ECO'd top
    * - S4
      - The interface's row for SERIAL set while micro-ops are outstanding said ``uop_issue_ready`` is
        0 from s + 1 and also can be 1 after c + 1, which contradict when the last completion is at s.

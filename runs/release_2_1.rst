@@ -233,7 +233,14 @@ Not checked, or checked only in part:
 - edges e and e + 1 of ``rst_n`` with a micro-op outstanding, and a CTRL write at edge e - 1 of
   ``axi_aresetn``, are modelled by the bench but have no test of their own.
 - STALL_ISSUE is checked directly for one wait length, and not with counting disabled.
-- no run holds RREADY low across a CTRL write that sets SERIAL (design review S3).
+- a CTRL read held by RREADY across a write of SERIAL was added to ``serial_register`` after the
+  release commit (5afeece, design review S3); a scratch copy with u_config's read clock gate always
+  open fails it with ``CTRL read held at cycle 11199 across a write of SERIAL = 1: RVALID 1, RDATA
+  00000005, RRESP 00, expected 1, 00000001, 00``. Before, only a random RREADY stall in the reset
+  run caught that copy.
+- in the four-state simulator the ``partial`` run fails the lane slice's assertion
+  ``a_write_command_to_macro`` 140 times, on release 2.0's RTL and bench as well; the two-state runs
+  of sign-off pass. Not looked into.
 - the workload with SERIAL at 1 has no target; its intervals are figures.
 
 Results
