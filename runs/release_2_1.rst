@@ -240,7 +240,8 @@ Not checked, or checked only in part:
   run caught that copy.
 - in the four-state simulator the ``partial`` run fails the lane slice's assertion
   ``a_write_command_to_macro`` 140 times, on release 2.0's RTL and bench as well; the two-state runs
-  of sign-off pass. Not looked into.
+  of sign-off pass. A likely cause, not confirmed, is staging data that a partial access never
+  wrote, which the four-state macro model holds unknown.
 - the workload with SERIAL at 1 has no target; its intervals are figures.
 
 Results
