@@ -119,6 +119,16 @@ flow's own, on its extraction; sign-off's figures are in section *Results*.
    +39.1 ps and hold +10.1 ps in the flow's timing, the same as release 2.0's final stage, with 25
    nets changed (15 existing, 10 new) and no other.
 
+.. image:: segment_lsu_eco_serial.png
+   :width: 300
+   :alt: The control column from y = 52 to 124 um with only the ECO's 25 nets drawn: g04 with the
+         read-back at the top, g03 and u_config in the middle, the serial bit's wire south to g02 and
+         the ready logic at the bottom
+
+The picture (``flow/eco_picture.tcl``) shows the ECO's nets alone over the control column, from y =
+52 to 124 um: the read-back at g04, the serial flop and its logic at g03 among u_config's registers,
+and the serial bit's wire to the hold at g02 beside ``uop_issue_ready``.
+
 Sign-off of the first ECO layout found one fault of the configuration, not of the layout. The first
 ``[frozen]`` table listed all ten used spares as exceptions, and the check failed:
 ``fail listed: 9 frozen.except names that match no change``. Only the serial flop changes a kept
