@@ -11,9 +11,12 @@ bench changes are patches in ``eco/`` that make applies to a copy.
 ECO plan
 --------
 
-The plan was fixed as ``eco/serial_issue.plan.tsv`` before the first ECO run. Each row names a pin
-and the net that it lies on after the ECO. The ECO script reads the same file, so the plan and the
-layout cannot drift apart.
+The plan was committed as ``eco/serial_issue.plan.tsv`` (3c0e6ec) before the first ECO run, and
+changed once, after run 3 (9a7e637, section *ECO runs*). Each row names a pin and the net that it lies
+on after the ECO. The ECO script reads the same file, so the plan and the layout cannot drift apart.
+The committed plan did not state the bound on rerouted nets, which follows from it: the nets that its
+rows name and the nets that those pins leave. This section was written after the runs of section
+*ECO runs*, and describes the plan as changed.
 
 Logic. Release 2.0 already computes, in the top, every signal that the mode needs:
 
@@ -26,7 +29,7 @@ written bit 2       ``w_data_q[2]``, inverted (the flop's QN)                   
 u_config running    ``rst_q_n`` of u_config                                       ``_09508_``
 read address CTRL   ``ar_index_q`` is 0                                           ``_10591_``
 read data bit 2     release 2.0's next value of ``rdata_q[2]`` before the reset   ``_10625_``
-unit idle           D of ``status_idle``, from the present registers (note 1)    ``_16815_``
+unit idle           D of ``status_idle``, from the present registers (note 1)     ``_16815_``
 micro-op taken      ``uop_issue_valid`` and ``uop_issue_ready``                   ``_09633_``
 ready reset         the term that clears the next ``uop_issue_ready``             ``_16931_``
 =================== ============================================================= ===========
@@ -47,8 +50,8 @@ The ECO adds three pieces of logic with these gates (S is the serial bit, Sn its
   ``AND2(running, AOI22(write, written_n, no_write, Sn))``, which is the written bit on a CTRL write,
   the old bit otherwise, and 0 while u_config is in reset. The flop's QN gives Sn, and an INVx4 gives
   S to the far loads.
-- Read-back: ``OR2(read data bit 2, AND2(read address CTRL, S))`` replaces the second input (A2) of the OA21 in front of ``rdata_q[2]``, whose B input keeps the
-  reset.
+- Read-back: ``OR2(read data bit 2, AND2(read address CTRL, S))`` replaces the second input (A2)
+  of the OA21 in front of ``rdata_q[2]``, whose B input keeps the reset.
 - The hold: ``held = INV(OAI22(S, S, INV(idle next), taken))`` is S and (a micro-op outstanding or one
   taken now). ``OR2(ready reset, held)`` drives both clear pins (B1, B2) of the AO32 whose inverse is the
   next ``uop_issue_ready``. The hold therefore joins the ready logic beside its reset, off the path
@@ -65,8 +68,9 @@ g03   x 3.7, y 90  SDFHx1 (dff_0), INVx4, AOI22, AND2              u_config's re
 g04   x 3.7, y 116 AND2, OR2                                       the OA21 of ``rdata_q[2]`` (5.5, 104)
 ===== ============ =============================================== ====================================
 
-S runs from g03 to the OAI22 of g02, about 26 um south, and to the AND2 of g04, about 25 um north. All three groups lie in the control
-column, west of the band, so no ECO net enters the band where the top's global route overflows.
+S runs from g03 to the OAI22 of g02, about 26 um south, and to the AND2 of g04, about 25 um north.
+All three groups lie in the control column, west of the band, so no ECO net enters the band where
+the top's global route overflows.
 
 Clock and chain. The serial flop takes its clock from ``clknet_leaf_4_axi_aclk``, the leaf of
 u_config's ``ar_index_q`` and ``rst_q_n`` registers (driver at 1.5, 97.7 um, 10 um away), and its
