@@ -262,7 +262,11 @@ Results
 -------
 
 The release run is a clean ``make signoff RELEASE=1`` of commit 787d9ae in a fresh clone with an
-empty ``build/`` (RELEASE_TIMES). It rebuilt release 2.0's three levels and held them to their
+empty ``build/``, from 08:22 to 09:44 UTC on 12-22 (1 h 22 min). A first release run of the same
+commit, begun at 05:37, was cut off when its machine was shut down, after the SIGNOFF PASS of
+lane_slice, memory_port and segment_lsu and during the whole run of segment_lsu_eco; its log went
+with the machine, and the run was made again from an empty ``build/`` on the next machine. The
+figures below are all from that second run. It rebuilt release 2.0's three levels and held them to their
 checksums:
 
 ::
@@ -271,10 +275,55 @@ checksums:
   PASS release_gds 2.0 memory_port: build/memory_port/final/memory_port.gds f87a51b38979...
   PASS release_gds 2.0 segment_lsu: build/segment_lsu/final/segment_lsu.gds 28dd968f7afe...
 
-It then ran the ECO (13 s for the stage) and gave the same ECO'd GDS as the working build
-(SHA-256 b1e3a485...), whose checksum runs/gds.sha256 now holds as release 2.1.
+It then ran the ECO (6 s for the stage in this run, 13 s in the working build) and gave the same
+ECO'd GDS as the working build (SHA-256 b1e3a485...), whose checksum runs/gds.sha256 now holds as
+release 2.1.
 
-RELEASE_VERDICTS
+The whole runs, under the release bars, in the order they ran:
+
+::
+
+  SIGNOFF PASS lane_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS memory_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS segment_lsu: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS segment_lsu_eco: 32 passed; not applicable: antenna, rebuilt
+
+  segment_lsu_eco, among its groups:
+  PASS  frozen       6 of 6 items passed
+          note: clock_tree: frozen.except allows 1 changes
+  PASS  goals        8 of 8 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  faults       12 of 12 items passed
+  figures: ... bench_serial_seg8_load_interval_cycles=119 bench_serial_seg2_load_interval_cycles=53
+    synth_cells=16697 ... power_mw=172.62 period_ns=1.0667 setup_slack_ns=0.045019
+    hold_slack_ns=0.009015 timed_endpoints=31551
+
+The project's own checks on the ECO'd assembly (``make eco-checks``) then passed, every line a PASS:
+
+::
+
+  PASS scan_shift segment_lsu chain scan_in[10] -> scan_out[10]: 4735 flops, 4789 inversions, 64 of 64 bits out after 4735 cycles
+  PASS scan_shift segment_lsu chain scan_in[11] -> scan_out[11]: 109 flops, 111 inversions, 64 of 64 bits out after 109 cycles
+  PASS flat_timing func slow setup: worst slack 19.2 ps, ... worst path scan_in[7] -> u_slice3/wr_data_q[123]$_DFF_P_/SI
+  PASS flat_timing func slow functional setup: worst slack 38.7 ps, worst path l2_req_ready -> u_memory_port/clone_4_u_request_g_data_6__u_out_gate_u_icg/ENA
+  PASS flat_timing func fast hold: worst slack 6.4 ps, ... worst path u_memory_port/u_request.g_data[1].out_group_q[47]$_DFF_P_/QN -> u_memory_port/u_fill.line_q[405]$_DFF_P_/SI
+  PASS slice_budgets func slow u_slice1 outputs: 279 ports, worst out_data[15] 186.7 ps inside against 200.0 ps allowed (13.3 ps spare), ...
+  PASS targets clock skew slow: 59.2 ps over both clocks, ... (at most 100 ps)
+  PASS targets clock skew fast: 41.7 ps over both clocks, ... (at most 100 ps)
+  PASS targets SLVT: 9540 of 100712 cells of the assembly, 9.5 % (at most 28 %; ...)
+  xcheck: PASS
+  xcheck_netlist: PASS
+  PASS spares segment_lsu eco: 37 of 37 pins of eco/serial_issue.plan.tsv on their planned nets, 33 of the pins on 10 used spares
+  PASS spares segment_lsu used: 10 spares named by the ECO plan with their other pins tied or open, 0 other spares in use
+  PASS spares segment_lsu capacity: 374 of 384 spares free, tie cells aside, 10 used in g02 g03 g04
+
+and ``make handoff`` wrote its package with the ECO'd top:
+
+::
+
+  handoff: 52 files and MANIFEST in build/handoff, from 787d9ae
+
+The run ended with exit status 0.
 
 Release 2.0 against release 2.1. Timing is sign-off's, flat timing and clocks the project's own
 checks, all from the release runs of each release but where a row says otherwise.
@@ -300,7 +349,8 @@ spares used                     0                      10: INVx2 1, INVx4 2,  of
 chain ``scan_in[11]``           108 flops, 110         109 flops, 111         the other eleven unchanged;
                                 inversions             inversions             the chain now inverts
 chain ``scan_in[10]``           4,735 flops            4,735 flops            the longest
-top layout time                 213 s (stages)         13 s (ECO stage)       release run's logs
+top layout time                 213 s (stages)         6 s (ECO stage)        stage logs; this release run
+                                                                              rebuilt release 2.0's top in 113 s
 =============================== ====================== ====================== ==================================
 
 Note 1: release 2.0's release run had no functional-path report; the figure was measured on its

@@ -623,5 +623,16 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release_2_1
+   * - 12-22 08:22
+     - all
+     - 787d9ae (release 2.1)
+     - release run: clean make signoff RELEASE=1, release 2.0's three GDS held to their checksums, the ECO stage (6 s), four SIGNOFF PASS under the release bars, own checks pass on the ECO'd assembly with the spare check reading the plan, hand-off written (52 files), ECO'd GDS identical to the working build's; a first try from 05:37 was cut off with its machine
+     - +45.0
+     - 0
+     - +9.0
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - release_2_1
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.
