@@ -254,8 +254,8 @@ Not checked, or checked only in part:
   run caught that copy.
 - in the four-state simulator the ``partial`` run fails the lane slice's assertion
   ``a_write_command_to_macro`` 140 times, on release 2.0's RTL and bench as well; the two-state runs
-  of sign-off pass. A likely cause, not confirmed, is staging data that a partial access never
-  wrote, which the four-state macro model holds unknown.
+  of sign-off pass. The cause was found after the release run: unknown bits of staging words that
+  were never written, carried faithfully (section *The four-state partial run* below).
 - the workload with SERIAL at 1 has no target; its intervals are figures.
 
 Results
@@ -355,3 +355,36 @@ top layout time                 213 s (stages)         6 s (ECO stage)        st
 
 Note 1: release 2.0's release run had no functional-path report; the figure was measured on its
 layout (the same GDS) in this release's working build.
+
+The four-state partial run
+--------------------------
+
+After the release run, the 140 failures of ``a_write_command_to_macro`` in the four-state
+simulator's ``partial`` run were traced in a scratch copy of release 2.0's RTL and bench (commit
+56835ff; the lane slice is the same in release 2.1). Two probes were added there and nowhere else:
+
+- in the lane slice, a check at every clk edge one cycle after ``wr_valid``, comparing
+  ``wr_valid_q``, ``wr_row_q`` and ``wr_data_q`` with the expected values by four-state identity
+  (``===``) and printing whether the expected data held unknown bits;
+- in the macro model, a print of every read of a word with unknown bits.
+
+Results of the ``partial`` run, seed 1:
+
+::
+
+  140 edges with unknown bits in the expected data, all of them from wr_data (none from the queue)
+    and all identical to what wr_data_q captured: 0 mismatches under ===
+  400 reads of staging words with unknown bits, all in the store staging macros (u_store) of the
+    four slices
+  BENCH PASS
+
+A third run of the scratch copy had the macro model's 64 words start at 0, as a two-state run's
+storage does. It gave ``BENCH PASS`` with no failure of ``a_write_command_to_macro`` and no read of
+an unknown word. The failures are therefore the assertion's ``==`` turning unknown when the data
+carries bits that the four-state macro model holds unknown: bits of words that no write set, or
+left unset by a write mask. No register captured a wrong value. Whether the unknown bits reach a
+byte that the memory port writes with its strobe set was not examined; the bench's data checks pass
+in both runs. The RTL is release 2.0's and stays as it is: the assertion would need a four-state
+identity, or the macro model an initial content, to run clean in a four-state simulator, and both
+are listed for a later release.
+
