@@ -1,5 +1,5 @@
 # RELEASE 2.1: METAL-ONLY ECO ON RELEASE 2.0'S ROUTED TOP
-# make eco-sources | eco-synth | eco-layout | eco-views | eco-checks | eco-spare-check
+# make eco-sources | eco-synth | eco-layout | eco-views | eco-checks | eco-flat-report | eco-spare-check
 # rtl/ and tb/ stay release 2.0's. The patches in eco/ are applied to a copy, which the ECO's
 # sign-off, bench and equivalence read. The layout change is eco/serial_issue.plan.tsv, made from
 # the top's spares on release 2.0's routed database. The partitions are release 2.0's, GDS,
@@ -12,7 +12,7 @@ ECO_RESULTS := $(BUILD)/segment_lsu_eco
 ECO_START := $(BUILD)/segment_lsu/final.odb
 FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/models/*))
 
-.PHONY: eco-sources eco-synth eco-layout eco-views eco-checks eco-spare-check
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-checks eco-flat-report eco-spare-check
 eco-sources: $(ECO_SOURCES)/.patched
 eco-synth: $(ECO_RESULTS)/synth/synth.v
 eco-layout: $(ECO_RESULTS)/final/segment_lsu.gds $(ECO_RESULTS)/final.png $(ECO_RESULTS)/eco.png $(ECO_RESULTS)/scan_chains.rpt
@@ -106,6 +106,9 @@ ECO_CHECK_SETTINGS := TOP_LAYOUT=$(ECO_RESULTS) XCHECK_RTL=$(ECO_SOURCES)/rtl XC
   SPARE_ECO_segment_lsu=$(ECO_PLAN)
 eco-checks: eco-layout $(ECO_SOURCES)/.patched $(ECO_RESULTS)/synth/synth.v $(ECO_RESULTS)/scan_chains.tsv
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
+
+eco-flat-report: eco-layout
+	$(MAKE) --no-print-directory flat-report $(ECO_CHECK_SETTINGS)
 
 eco-spare-check: $(ECO_RESULTS)/scan_chains.tsv
 	$(MAKE) --no-print-directory spare-check-segment_lsu $(ECO_CHECK_SETTINGS)

@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-# make scan-shift | flat-timing | slice-budgets | targets | xcheck | xcheck-netlist | spare-check | checks | checks-cases
+# make scan-shift | flat-timing | slice-budgets | flat-report | targets | xcheck | xcheck-netlist | spare-check | checks | checks-cases
 # Results go to build/checks/. Each script prints a PASS or FAIL line per item and fails on any FAIL.
 
 CHECKS_BUILD := build/checks
@@ -57,6 +57,20 @@ $(foreach session,$(FLAT_SESSIONS),flat-timing-$(session)):
 
 slice-budgets:
 	$(call flat_session,slice_budgets,func,slow,$(CHECKS_BUILD)/flat/slice_budgets.log)
+
+# FLAT REPORT
+# Figures that the port budgets and the integration notes quote, in functional mode at both corners:
+# the earliest arrival and least hold slack at each group of partition inputs, and the least slack
+# of the paths between clk and axi_aclk. A report: it fails only where it cannot measure.
+.PHONY: flat-report flat-report-slow flat-report-fast
+flat-report: flat-report-slow flat-report-fast
+
+flat-report-slow flat-report-fast:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@$(flat_inputs) ECO_PLAN=$(SPARE_ECO_segment_lsu) MODE=func CORNER=$(@:flat-report-%=%) \
+	  OUT_DIR=$(CHECKS_BUILD)/flat/report.$(@:flat-report-%=%) $(STA_RUN) scripts/flat_report.tcl \
+	  > $(CHECKS_BUILD)/flat/report.$(@:flat-report-%=%).log 2>&1; \
+	  status=$$?; grep -E '^(REPORT|FAIL|Error)' $(CHECKS_BUILD)/flat/report.$(@:flat-report-%=%).log; exit $$status
 
 # Clock figures come from the functional flat sessions at both corners.
 targets:
