@@ -26,15 +26,18 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 BLACK_BOXES_segment_lsu := $(PARTITIONS)
 
 # SYNTHESIS
+# Synthesis reads a level's functional constraints, or its synthesis constraints where it has them.
+synth_sdc = $(or $(wildcard constraints/$(1).synth.sdc),constraints/$(1).func.sdc)
+
 synth: build/$(LEVEL)/synth/synth.v
 
 synth-all: $(foreach level,$(LEVELS),build/$(level)/synth/synth.v)
 
 .SECONDEXPANSION:
-build/%/synth/synth.v: $$(call stamp,constraints/$$*.func.sdc designs/$$*.json tools/synth.tcl tools/tools.mk $$(call design_files,$$*))
+build/%/synth/synth.v: $$(call stamp,constraints/$$*.func.sdc $$(call synth_sdc,$$*) designs/$$*.json tools/synth.tcl tools/tools.mk $$(call design_files,$$*))
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call synthesize,$*,$(@D),constraints/$*.func.sdc,$(BLACK_BOXES_$*),$(call design_files,$*))
+	$(call synthesize,$*,$(@D),$(call synth_sdc,$*),$(BLACK_BOXES_$*),$(call design_files,$*))
 	cp constraints/$*.func.sdc $(@D)/synth.sdc
 
 clean-synth:

@@ -21,12 +21,16 @@ set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The top loads the band outputs with up to 20 fF of wire and gates.
+set_load 20 [get_ports {out_data[*] wb_pop sq_push ev_rf_stall}]
 
 # BUDGETS
-# Every port takes the unit's 3 ns shift budget and 150 ps across the top.
+# Every port takes the unit's 3 ns shift budget and 150 ps across the top. Register-file and scan
+# data may change 20 ps early, as in functional mode.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 3150 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min -20 [get_ports {rf_wr_ready rf_rd_valid rf_rd_data[*] scan_in[*]}]
 set_output_delay {*}$core -max 3150 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -194,5 +194,7 @@ band has little room, and the band's spare groups should be used for changes of 
 logic only. Release 2.1's change stayed in the control column for that reason. The least setup
 margin at sign-off is 13.5 ps, in the memory port, the least in flat timing 19.2 ps (38.7 ps on
 functional paths, the scan inputs aside), and the least slice-budget spare 13.3 ps, all at SS. The
+memory port's hold budgets are looser than the assembly gives on its L2 and band inputs (partition port
+budgets note, *Hold*), so for hold at those pins the package's flat timing is the reference. The
 stall counters saturate and can be written since release 1.1, and CTRL bit 2 exists since release
 2.1, so software that uses either must know which release it runs on.

@@ -50,7 +50,6 @@ set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # TIMING REPAIR
-set flow_constraints constraints/lane_slice.flow.sdc
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 set setup_margin 10
 set hold_margin 10

@@ -634,5 +634,27 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 0
      - 234.8 x 156.1
      - release_2_1
+   * - 12-22 22:01
+     - all
+     - e4f5929 (release 2.1)
+     - rebuild from an empty build folder on a new machine: clean make signoff RELEASE=1, every GDS equal to its release checksum, four SIGNOFF PASS, own checks pass, hand-off written; then the flat report of the ECO'd assembly (partition input arrivals and hold, clk and axi_aclk paths)
+     - +45.0
+     - 0
+     - +9.0
+     - 535
+     - 0
+     - 234.8 x 156.1
+     - port_budgets
+   * - 12-22 23:11
+     - lane_slice
+     - 9155d94 (release 2.0's layout)
+     - whole sign-off run with the release bars at the corrected port budgets (one set for flow, sign-off and hand-off); GDS equal to release 2.0's; SIGNOFF PASS
+     - +28.1
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 46.9 x 83.2
+     - port_budgets
 
 The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.

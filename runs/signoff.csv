@@ -2,18 +2,18 @@ name,figure,value
 lane_slice,bench_cycles,2129
 lane_slice,bench_seg2_load_interval_cycles,8
 lane_slice,bench_seg8_load_interval_cycles,64
-lane_slice,cell_area_um2,2273.31
+lane_slice,cell_area_um2,2236.86
 lane_slice,core_area_um2,3897.88
 lane_slice,die_area_um2,3897.88
 lane_slice,excepted_endpoints,0
 lane_slice,exceptions,1
-lane_slice,hold_slack_ns,0.008387
+lane_slice,hold_slack_ns,0.008821
 lane_slice,period_ns,1.06667
-lane_slice,power_mw,21.1916
-lane_slice,setup_slack_ns,0.036962
+lane_slice,power_mw,21.3515
+lane_slice,setup_slack_ns,0.028068
 lane_slice,synth_cells,7701
 lane_slice,timed_endpoints,22440
-lane_slice,wire_length_um,77556.5
+lane_slice,wire_length_um,77547.6
 memory_port,bench_cycles,2129
 memory_port,bench_seg2_load_interval_cycles,8
 memory_port,bench_seg8_load_interval_cycles,64
