@@ -233,8 +233,8 @@ clock, so they add no row.
 Release 2.1
 -----------
 
-The serial-issue mode of release 2.1 (CTRL bit 2) was given, as the interface's new text and the ECO
-plan of run record *Release 2.1* and nothing else, to a reviewer who had no part in it. It worked the
+The rows below come from a review of the serial-issue mode of release 2.1 (CTRL bit 2) that worked
+from the interface's new text and the ECO plan of run record *Release 2.1* alone. It worked the
 mode changes, each reset alone, the crossing from axi_aclk to clk, setup and hold of the new paths at
 both corners and the reach of the spare groups through both texts. The rows below are its findings.
 Rows S1 to S3 rest on what the plan said of two nets, which was too little: the nets behave as the
@@ -257,7 +257,11 @@ ECO's bench run ``serial_basic,serial_toggle,serial_resets,serial_register,seria
      - high
      - None needed. The net is computed from the registers as they stand in the cycle, and
        ``uop_done_valid`` is still 1 in the cycle whose edge takes the completion, so the unit reads
-       busy up to c and idle from c + 1. The plan now says so (note 1 of its signal table).
+       busy up to c and idle from c + 1. The plan now says so (note 1 of its signal table). This
+       holds for every micro-op except an eight-field store whose access covers N of 5 rows or
+       fewer: the idle term also waits for its context, which it holds until it has stepped
+       through all 16 staging rows, so the unit can read busy up to edge c + 6 - N (interface,
+       *Serial issue (release 2.1)*).
      - Serial runs (``uop_issue_ready`` checked at every clk edge against the rule, no take before
        c + 2); sign-off fault ``serial_ready_early``; equiv and rtl of the ECO'd top against the
        patched RTL

@@ -64,7 +64,26 @@ Clocks
 
 ``clk`` enters at 3.900 um and ``axi_aclk`` at 7.788 um from the south-west corner, both on M5 on the
 south edge. ``axi_aclk`` must be the core's divide-by-two of ``clk`` with rising edges aligned, because
-the crossings between the two clocks are timed as synchronous paths and have no synchronizer.
+the crossings between the two clocks are timed as synchronous paths and have no synchronizer. The
+constraints create both clocks at their pins with coincident edges. Registers on one clock feed
+registers on the other in both directions, for example the read-limit register of ``u_config`` into
+the memory port, SERIAL into the intake's ``uop_issue_ready``, and the counters and STATUS into
+``u_config``'s read data. Their least slack in the flat timing of release 2.1's layouts (run record
+*Port budgets and CI*) is:
+
+=====================  ============  ============  ============  ============
+paths                  setup at SS   setup at FF   hold at SS    hold at FF
+=====================  ============  ============  ============  ============
+``clk`` to             +588.5 ps     +804.4 ps     +80.6 ps      +40.0 ps
+``axi_aclk``
+``axi_aclk`` to        +81.6 ps      +595.5 ps     +114.9 ps     +41.9 ps
+``clk``
+=====================  ============  ============  ============  ============
+
+A later ``axi_aclk`` takes from the hold of the first row and from the setup of the second, and an
+earlier one the reverse. The rising edge of ``axi_aclk`` at its pin may therefore lag that of ``clk``
+by at most 40 ps and lead it by at most 41 ps. Both bounds are hold at FF: a counter bit into
+``u_config``'s read data, and the read limit into the memory port's request engine.
 
 The clock trees inside the block give an insertion delay of 452.4 ps at SS and 267.4 ps at FF from the
 clock pins to the registers, with 59.3 ps and 41.8 ps of skew over both clocks (flat timing of release

@@ -95,7 +95,9 @@ bits        field
 63:61       tag, not interpreted
 =========== ============================================================================
 
-The access covers B = nf x vl x EEW / 8 bytes from the base. A micro-op with vl = 0 or a reserved nf
+The access covers B = nf x vl x EEW / 8 bytes from the base. An access that runs past the top of the
+48-bit address space continues at address 0, and its line addresses wrap modulo 2^42. A micro-op with
+vl = 0 or a reserved nf
 makes no L2 or register-file transfer and completes in order. The completion word on
 ``uop_done_data`` equals the micro-op word. Completions leave in micro-op order. A load completes once
 its last write-back beat has been taken on all four lanes. A store completes once its last write
@@ -116,7 +118,9 @@ issued to this unit, and the lanes are independent.
 L2 reads. A load requests each line that its bytes touch, once, in address order. The L2 slice answers
 read requests in request order, one line per beat on ``l2_rd_valid``. It may send a line only while it
 holds a credit, and each line uses one credit. The unit returns a credit in each cycle that
-``l2_rd_credit`` is 1. At most L2_READ_LIMIT read requests are outstanding.
+``l2_rd_credit`` is 1. At most L2_READ_LIMIT read requests are outstanding. A read request is
+outstanding from the edge at which the L2 slice takes it until the edge at which its line arrives on
+``l2_rd_valid``.
 
 L2 writes. A store writes each line that its bytes touch, once, in address order, with mask bits set
 for exactly the bytes of the access.
@@ -161,12 +165,18 @@ The table gives release 1.1, and the access column gives release 1.0 in parenthe
 offset    name            access reset    description
 ========= =============== ====== ======== ====================================================
 0x00      CTRL            RW     0x1      bit 0: stall counters count. Bit 1: writing 1 clears
-                                          every stall counter (reads 0). Bit 2, SERIAL
-                                          (release 2.1): micro-ops are taken one at a time.
-                                          Reset to 0 by ``axi_aresetn`` only
+                                          every stall counter (reads 0) at clk edges c and
+                                          c + 1 (*Stall counters*), as a counter write of 0
+                                          with every strobe bit set would, and the stalls
+                                          that those edges would have counted are lost. Bit
+                                          2, SERIAL (release 2.1): micro-ops are taken one at
+                                          a time. Reset to 0 by ``axi_aresetn`` only
 0x04      L2_READ_LIMIT   RW     64       bits 6:0, the most L2 read requests outstanding. 0 is
                                           taken as 1 and values above 64 as 64. Reads return
-                                          the value written
+                                          bits 6:0 as written, and bits 31:7 read 0. After a
+                                          decrease, the read request taken at the clk edge at
+                                          which the register takes the value and the next
+                                          three can still follow the old value
 0x08      STATUS          RO     0x4      bits 1:0, instruction contexts in use (a context is
                                           held from allocation until its last staging read
                                           is granted). Bit 2: the unit is idle
@@ -181,16 +191,23 @@ offset    name            access reset    description
                                           data waits for a beat on some lane
 ========= =============== ====== ======== ====================================================
 
+STALL_FILL and STALL_RF_RD count waits inside the unit. Their exact cycles depend on the schedule and
+are not specified at the ports.
+
 Stall counters
 --------------
 
-The stall counters are 32 bits wide, count clk cycles in which their event is seen and CTRL bit 0 is
-1, and are reset by ``rst_n``. The events are registered before they are counted, so a stall seen at the
-ports in the clk cycle that ends at edge k is counted at edge k + d. d is 1 for STALL_ISSUE, STALL_DONE,
+The stall counters are 32 bits wide and are reset by ``rst_n``. A stall seen in a clk cycle that ends
+at edge f + 2 or earlier, where f is the clk edge at which ``rst_n`` is first sampled high, is not
+counted, because the event registers leave reset with the logic. The events are registered before they
+are counted, so a stall seen at the ports in the clk cycle that ends at edge k is counted at edge k + d
+if CTRL bit 0 is 1 in the cycle that ends at edge k + d. d is 1 for STALL_ISSUE, STALL_DONE,
 STALL_FILL and STALL_RF_RD. d is 2 for STALL_L2_REQ and STALL_RF_WR, because the memory port and the
-lane slices register these two events at their outputs before the sequencer registers them. A read
-returns the counter's value after the clk edge that lies midway between the address handshake and the
-edge at which RVALID rises.
+lane slices register these two events at their outputs before the sequencer registers them. CTRL takes
+a written value at axi_aclk edge h + 1, as SERIAL does, where h is the edge of the later of the write's
+two handshakes (AW and W). The counters therefore follow a new bit 0 from clk edge s + 1, where s is
+the clk edge that coincides with h + 1. A read returns the counter's value after the clk edge that lies
+midway between the address handshake and the edge at which RVALID rises.
 
 A counter that reaches 0xFFFFFFFF stays there until it is written or cleared. A write
 to a STALL register sets the bytes of that counter whose ``axi_wstrb`` bits are 1 to the bytes of
@@ -258,13 +275,22 @@ clk edge k. A micro-op is outstanding in the cycle that ends at edge k when it w
 before k and its completion is taken at edge k or later.
 
 - With SERIAL at 1, ``uop_issue_ready`` is 1 after edge k exactly when release 2.0 would set it, no
-  micro-op is outstanding in the cycle that ends at k, and no micro-op is taken at k.
+  micro-op is outstanding and no instruction context is in use (STATUS bits 1:0) in the cycle that
+  ends at k, and no micro-op is taken at k.
 - So the unit never holds more than one micro-op that it took while SERIAL was 1. A micro-op taken at
   edge a keeps ``uop_issue_ready`` at 0 from edge a.
 - If the last outstanding completion is taken at edge c, ``uop_issue_ready`` is 0 after edge c and can
   be 1 after edge c + 1, and the next micro-op can be taken at edge c + 2 at the earliest.
 - With nothing outstanding the unit holds no micro-op, and release 2.0 then sets ``uop_issue_ready``
-  at every edge outside reset. So after edge c + 1 it is exactly 1 unless a reset acts.
+  at every edge outside reset. A store keeps its context until it has stepped through all R = 2 x nf
+  of its staging rows. It reads only the N rows that hold bytes of its access (N = B / 64 rounded
+  up) and steps through the others one per cycle without a read, so an eight-field store with N of 5
+  or less can still hold its context when its completion is taken, at edge c_s. ``uop_issue_ready``
+  is then 1 after edge c + 1 at the earliest and after edge c_s + 7 - N at the latest. The latest is
+  reached when every partner is ready and the store writes N lines. A wait on ``l2_req_ready`` or
+  ``uop_done_ready``, or an access that writes N + 1 lines, makes it earlier. Without such a store
+  among the outstanding micro-ops, ``uop_issue_ready`` is exactly 1 after edge c + 1. Both hold unless
+  a reset acts.
 
 CTRL bits 31 to 3 read 0. While ``rst_n`` is first sampled low at edge e, the serial rule still holds
 for the values set at e and e + 1, and release 2.0's reset rule holds from e + 2.
