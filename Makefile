@@ -15,7 +15,7 @@ help:
 	@echo "make signoff-design LEVEL=...  sign-off's lock and design checks"
 	@echo "make signoff-bench LEVEL=...   lock, design and bench"
 	@echo "make early LEVEL=...           constraints and taps before routing"
-	@echo "make equivalence               placed lane_slice against its RTL"
+	@echo "make equivalence               lane_slice's placed netlist against its RTL"
 	@echo "make checks                    the project's own checks (scan shift, flat timing, budgets, targets, spares)"
 	@echo "make checks-cases              each own check on its bad input, which must fail"
 	@echo "make ci                        every check that CI runs"
@@ -59,8 +59,9 @@ early-all:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory early LEVEL=$$level || exit 1; done
 
 # EQUIVALENCE
-# The last netlist of the flow that CI runs, with its scan chains stitched, against the RTL.
-EQUIVALENCE_NETLIST ?= build/lane_slice/scan_stitch.v
+# The last netlist of the flow that CI runs (the legal placement, with its scan chains, port buffers
+# and timing repair) against the RTL.
+EQUIVALENCE_NETLIST ?= build/lane_slice/placed.v
 
 equivalence: $(EQUIVALENCE_NETLIST) build/lane_slice/synth/synth.v
 	$(call check_equivalence,build/lane_slice/equivalence,lane_slice,clk,$(EQUIVALENCE_NETLIST),build/lane_slice/synth/stages,$(call design_files,lane_slice))
@@ -99,11 +100,13 @@ ci-step:
 	echo "$$result $(STEP) ($$(( $$(date +%s) - start )) s)"; \
 	grep -h '^SIGNOFF\|^FAIL \|^ERROR ' build/ci/$(STEP).log || true
 
-# The bench passes, so mutants run too: at the top, whose draw covers every module of the partitions.
-CI_CHECKS := lock,design,bench
-CI_CHECKS_segment_lsu := lock,design,bench,mutants
+# Coverage on every level and on the ECO's patched copy, the delivered top; mutants at both tops,
+# whose draws cover every module of the partitions.
+CI_CHECKS := lock,design,bench,coverage
+CI_CHECKS_segment_lsu := lock,design,bench,coverage,mutants
+CI_CHECKS_segment_lsu_eco := lock,design,bench,coverage,mutants
 
-# The ECO's lock, design and bench checks read the patched copy of rtl/ and tb/.
+# The ECO's checks read the patched copy of rtl/ and tb/.
 ci-bench-segment_lsu_eco: eco-sources
 
 ci-bench-%:

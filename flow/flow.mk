@@ -113,7 +113,7 @@ $(BUILD)/%/final.odb: $(call stamp,flow/final.tcl) $(BUILD)/%/eco.odb
 
 $(BUILD)/%/place_global.def: $(BUILD)/%/place_global.odb ;
 $(BUILD)/%/scan_stitch.def $(BUILD)/%/scan_stitch.v: $(BUILD)/%/scan_stitch.odb ;
-$(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
+$(BUILD)/%/placed.def $(BUILD)/%/placed.v: $(BUILD)/%/placed.odb ;
 
 $(BUILD)/%/placed.png: $(call stamp,flow/picture.tcl) $(BUILD)/%/placed.odb
 	LEVEL=$* RESULTS=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
