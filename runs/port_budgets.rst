@@ -74,6 +74,12 @@ the slice at these figures all along. A run of its own with ``--record`` renewed
 of ``runs/signoff.csv``, which still held the figures recorded at commit 89b95ea, from an earlier
 layout of the slice (setup +37.0 ps, cell area 2,273 um2).
 
+The project's own checks then ran on the ECO'd assembly with the corrected budget file (``make
+eco-checks``, 23:17 UTC), and all passed. The slice-budget check now allows 270 ps behind each band
+input; the least input spare is 21.6 ps (``u_slice2`` ``wr_data[123]``), and the least spare over
+every port stays 13.3 ps (``u_slice1`` ``out_data[15]``). Flat timing is unchanged: setup +19.2 ps,
+hold +6.4 ps. ``make handoff`` then wrote the package with the corrected constraints.
+
 Flat report
 -----------
 
@@ -83,20 +89,15 @@ the pins, counted from that instance's mean flop clock arrival, and the least ho
 paths through the pins. It also gives the least slack of the register-to-register paths between clk
 and axi_aclk. It was run on the ECO'd assembly, with the settings of ``make eco-flat-report`` (12-22
 22:07 and 22:15 UTC).
-The worst instance of each group:
+Lines of the FF session (the note *Stevensite-LSU port budgets*, section *Hold*, gives the worst
+instance of every group at both corners):
 
-============  ==============  ============  ============  ============  ===========
-partition     inputs          earliest, FF  earliest, SS  hold at FF    -min
-============  ==============  ============  ============  ============  ===========
-lane_slice    ``rf_*``        -12.6 ps      -16.6 ps      +22.3 ps      -20 ps
-lane_slice    ``scan_in``     -7.5 ps       -7.5 ps       +37.0 ps      -20 ps
-lane_slice    ``scan_en``     +37.9 ps      +66.6 ps      +53.0 ps      0
-lane_slice    band            +16.3 ps      +42.1 ps      +47.6 ps      0
-memory_port   ``l2_*``        -10.2 ps      -23.7 ps      +16.9 ps      0
-memory_port   ``scan_in``     +1.1 ps       +3.0 ps       +33.8 ps      0
-memory_port   ``scan_en``     +36.5 ps      +40.1 ps      +61.1 ps      0
-memory_port   band            +14.2 ps      +23.7 ps      +33.3 ps      20 ps
-============  ==============  ============  ============  ============  ===========
+.. code-block:: text
+
+   REPORT flat_report func fast u_slice0 rf_inputs: 130 pins, earliest arrival -12.6 ps from the mean clock (u_slice0/rf_rd_data[65]), least hold slack 22.3 ps
+   REPORT flat_report func fast u_slice0 scan_in: 2 pins, earliest arrival -7.5 ps from the mean clock (u_slice0/scan_in[0]), least hold slack 37.0 ps
+   REPORT flat_report func fast u_memory_port l2_inputs: 514 pins, earliest arrival -10.2 ps from the mean clock (u_memory_port/l2_rd_data[20]), least hold slack 16.9 ps
+   REPORT flat_report func fast u_memory_port band_inputs: 584 pins, earliest arrival 14.2 ps from the mean clock (u_memory_port/op_addr[14]), least hold slack 33.3 ps
 
 The lane slice's corrected budgets hold at all four placements.
 
@@ -126,15 +127,32 @@ of it is outside this change. It keeps its budgets, and the shortfall is listed 
 Paths between clk and axi_aclk
 ------------------------------
 
-The same report gives the least slack of the register-to-register paths between the two clocks:
+The same report gives the least slack of the register-to-register paths between the two clocks
+(the integration notes, section *Clocks*, give them as a table):
 
-=====================  ============  ============  ============  ============
-paths                  setup at SS   setup at FF   hold at SS    hold at FF
-=====================  ============  ============  ============  ============
-clk to axi_aclk        +588.5 ps     +804.4 ps     +80.6 ps      +40.0 ps
-axi_aclk to clk        +81.6 ps      +595.5 ps     +114.9 ps     +41.9 ps
-=====================  ============  ============  ============  ============
+.. code-block:: text
+
+   REPORT flat_report func fast clk to axi_aclk: setup slack 804.4 ps (u_sequencer.u_counters.g_counter[3].low_q[1]$_DFFE_PP_/QN -> u_config.rdata_q[1]$_DFF_P_/D), hold slack 40.0 ps (u_sequencer.u_counters.g_counter[4].high_q[3]$_DFFE_PP_/QN -> u_config.rdata_q[19]$_DFF_P_/D)
+   REPORT flat_report func fast axi_aclk to clk: setup slack 595.5 ps (u_config.w_strb_q[1]$_DFFE_PP_/QN -> u_sequencer.u_counters.g_counter[1].low_full_q$_DFFE_PP_/D), hold slack 41.9 ps (u_config.read_limit_q[6]$_DFFE_PP_/QN -> u_memory_port/u_request.limit_input_q[6]$_DFF_P_/D)
+   REPORT flat_report func slow clk to axi_aclk: setup slack 588.5 ps (u_sequencer.u_counters.g_counter[2].low_q[2]$_DFFE_PP_/QN -> u_config.rdata_q[2]$_DFF_P_/D), hold slack 80.6 ps (u_sequencer.u_counters.g_counter[4].high_q[3]$_DFFE_PP_/QN -> u_config.rdata_q[19]$_DFF_P_/D)
+   REPORT flat_report func slow axi_aclk to clk: setup slack 81.6 ps (u_config.w_strb_q[1]$_DFFE_PP_/QN -> u_sequencer.u_counters.g_counter[1].low_full_q$_DFFE_PP_/D), hold slack 114.9 ps (u_config.read_limit_q[6]$_DFFE_PP_/QN -> u_memory_port/u_request.limit_input_q[6]$_DFF_P_/D)
 
 The two hold figures bound the offset between the clocks' pins that the integration notes give (40 ps
 of lag and 41 ps of lead for axi_aclk). The first run of the report took the worst path from any
 start on clk, which was ``scan_en`` into ``u_config``; the figures above are from registers only.
+
+CI
+--
+
+CI's equivalence step now proves ``placed.v``, the netlist that the last stage of its flow writes after
+port buffering and timing repair, in place of ``scan_stitch.v``. In a trial on the rebuilt lane slice
+both proved EQUIVALENT, each with the same 1,164 cells without loads (taps and spares) set aside. The
+sign-off steps add ``coverage`` on every level and on the ECO's patched copy, and ``mutants`` on the
+patched copy beside release 2.0's top.
+
+A fresh clone of commit b219f54 beside the project's other folders, with an empty home folder
+(``.ci/run``, 12-22 23:37 UTC), gave 11 passed, 0 failed in 431 s. The longest steps were the two tops'
+sign-off steps with mutants (162 and about 175 s), which run one after the other beside the layout
+lane. A clone elsewhere on the machine reports the lock check as not applicable, because the lock is
+found only beside the project's checkout, and ran in 416 s.
+
