@@ -107,10 +107,10 @@ memory_port   ``l2_*`` inputs, ``scan_en``, ``scan_in``                    0
 
 The lane slice's register-file and scan data take -20 ps because with 0, flat hold at FF failed by up
 to 6.3 ps on the paths from the top's register-file and scan inputs into the slices (run record *The
-top routes*). Each band input of the memory port starts at a register of the top, whose
-clock to output alone is over 30 ps at FF. With a ``-min`` of 0 there, the port's hold repair put 1,349
-delay cells on the ``st_data`` paths alone and took their setup window down to 1.7 ps at SS, so those
-inputs take 20 ps.
+top routes*). Each band input of the memory port starts at a register of the top, whose clock to
+output alone is over 30 ps at FF. With a ``-min`` of 0 there, the port's hold repair put 1,349 delay
+cells on the ``st_data`` paths alone and took their setup window down to 1.7 ps at SS, so those inputs
+take 20 ps.
 
 ``make flat-report`` measures, on the flat assembly, the earliest arrival at each group of partition
 inputs (counted from that instance's mean clock arrival) and the least hold slack of the paths through
@@ -134,9 +134,9 @@ memory_port   band            +14.2                +23.7                +33.3   
 The lane slice's budgets hold at all four placements. The memory port's do not hold for its L2 data,
 which arrive up to 10.2 ps (FF) and 23.7 ps (SS) before its mean clock arrival (``l2_rd_data[20]``),
 nor for its band inputs, the earliest of which arrives 14.2 ps after it at FF (``op_addr[14]``), 5.8
-ps earlier than the 20 ps budget allows. Flat hold through both groups passes, with 16.9 and 33.3 ps at FF, because
-the port's own hold repair left that margin, but its sign-off at these budgets does not show it. The
-released memory port keeps these budgets, and the shortfall is listed as open.
+ps earlier than the 20 ps budget allows. Flat hold through both groups passes, with 16.9 and 33.3 ps at
+FF, because the port's own hold repair left that margin, but its sign-off at these budgets does not
+show it. The released memory port keeps these budgets, and the shortfall is listed as open.
 
 Shift mode
 ----------
