@@ -258,10 +258,11 @@ ECO's bench run ``serial_basic,serial_toggle,serial_resets,serial_register,seria
      - None needed. The net is computed from the registers as they stand in the cycle, and
        ``uop_done_valid`` is still 1 in the cycle whose edge takes the completion, so the unit reads
        busy up to c and idle from c + 1. The plan now says so (note 1 of its signal table). This
-       holds for every micro-op except an eight-field store whose access covers N of 5 rows or
-       fewer: the idle term also waits for its context, which it holds until it has stepped
-       through all 16 staging rows, so the unit can read busy up to edge c + 6 - N (interface,
-       *Serial issue (release 2.1)*).
+       holds for every micro-op taken under the serial rule except an eight-field store whose
+       access covers N of 5 rows or fewer. The idle term also waits for its context, which it
+       holds until it has stepped through all 16 staging rows, so the unit can read busy up to
+       edge c + 6 - N. After a store taken before SERIAL was set, the edge is not specified
+       (interface, *Serial issue (release 2.1)*).
      - Serial runs (``uop_issue_ready`` checked at every clk edge against the rule, no take before
        c + 2); sign-off fault ``serial_ready_early``; equiv and rtl of the ECO'd top against the
        patched RTL

@@ -290,9 +290,9 @@ before k and its completion is taken at edge k or later.
   reached when every partner is ready and the store writes N lines. A wait on ``l2_req_ready`` or
   ``uop_done_ready``, or an access that writes N + 1 lines, makes it earlier. Without such a store
   among the outstanding micro-ops, ``uop_issue_ready`` is exactly 1 after edge c + 1. Both hold unless
-  a reset acts. The latest edge is derived for a store taken while SERIAL is 1, when no older context
-  is held. For one taken before SERIAL was set, an older context is freed first and could in principle
-  delay the store's steps; probes of that case stayed within the bound, but it is not proven.
+  a reset acts, and only for stores taken under the serial rule, at edge s + 2 of the write that set
+  SERIAL (below) or later. For a store taken before SERIAL was set, or at edge s or s + 1, the latest
+  edge is not specified.
 
 CTRL bits 31 to 3 read 0. While ``rst_n`` is first sampled low at edge e, the serial rule still holds
 for the values set at e and e + 1, and release 2.0's reset rule holds from e + 2.

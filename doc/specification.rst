@@ -277,14 +277,16 @@ on ``uop_done``.
 Serial issue (release 2.1). CTRL bit 2 (SERIAL) is a register of u_config on axi_aclk, reset by
 ``axi_aresetn`` alone. While it is 1, the intake holds ``uop_issue_ready`` at 0 whenever a micro-op is
 outstanding or a context is still held, or a micro-op is taken at the edge, so the unit takes one
-micro-op at a time. A store holds its context until it has stepped through all 2 x nf staging rows,
-the rows without bytes of its access one per cycle without a read. For an eight-field store whose
-access covers N = 5 rows or fewer, the context can be freed up to 6 - N edges after its completion is
-taken (interface, *Serial issue (release 2.1)*). The sequencer's idle term (the intake, the completion queue and its port register are empty and no context is held) is
-the one that feeds STATUS bit 2, taken one register stage earlier. The bit reaches the intake over the
-synchronous axi_aclk to clk path, as the configuration's other bits do. Release 2.1 adds it as a
-metal-only ECO built from the top's spares (run record *Release 2.1*). Its RTL is the patch
-``eco/serial_issue.rtl.patch`` over release 2.0's, whose next value of ``uop_issue_ready`` is
+micro-op at a time. A store holds its context until it has stepped through all 2 x nf staging rows, the
+rows without bytes of its access one per cycle without a read. For an eight-field store taken under the
+serial rule whose access covers N = 5 rows or fewer, the context can be freed up to 6 - N edges after
+its completion is taken. For a store taken before the rule took effect, the interface gives no latest
+edge (interface, *Serial issue (release 2.1)*). The sequencer's idle term (the intake, the completion
+queue and its port register are empty and no context is held) is the one that feeds STATUS bit 2, taken
+one register stage earlier. The bit reaches the intake over the synchronous axi_aclk to clk path, as
+the configuration's other bits do. Release 2.1 adds it as a metal-only ECO built from the top's spares
+(run record *Release 2.1*). Its RTL is the patch ``eco/serial_issue.rtl.patch`` over release 2.0's,
+whose next value of ``uop_issue_ready`` is
 ``count_next != INTAKE_DEPTH && !(serial && (!unit_idle || accept))``.
 
 Memory port

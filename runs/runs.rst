@@ -657,4 +657,5 @@ fast corner. Area is the die. The record of each run is the file named in the la
      - 46.9 x 83.2
      - port_budgets
 
-The testbench and rate records are bench_race and seg2_rate, and the cell counts are in size.
+The testbench and rate records are bench_race and seg2_rate, the simulation probes of a store's
+context after its completion are in serial_bound, and the cell counts are in size.
