@@ -178,8 +178,9 @@ offset    name            access reset    description
                                           which the register takes the value and the next
                                           three can still follow the old value
 0x08      STATUS          RO     0x4      bits 1:0, instruction contexts in use (a context is
-                                          held from allocation until its last staging read
-                                          is granted). Bit 2: the unit is idle
+                                          held from allocation until its last staging read is
+                                          granted, and a store's until it has stepped through
+                                          all 2 x nf of its rows). Bit 2: the unit is idle
 0x10      STALL_ISSUE     RW(RO) 0        cycles with uop_issue_valid and not uop_issue_ready
 0x14      STALL_DONE      RW(RO) 0        cycles with uop_done_valid and not uop_done_ready
 0x18      STALL_L2_REQ    RW(RO) 0        cycles with l2_req_valid and not l2_req_ready
@@ -198,7 +199,7 @@ Stall counters
 --------------
 
 The stall counters are 32 bits wide and are reset by ``rst_n``. A stall seen in a clk cycle that ends
-at edge f + 2 or earlier, where f is the clk edge at which ``rst_n`` is first sampled high, is not
+at edge f + 1 or f + 2, where f is the clk edge at which ``rst_n`` is first sampled high, is not
 counted, because the event registers leave reset with the logic. The events are registered before they
 are counted, so a stall seen at the ports in the clk cycle that ends at edge k is counted at edge k + d
 if CTRL bit 0 is 1 in the cycle that ends at edge k + d. d is 1 for STALL_ISSUE, STALL_DONE,
