@@ -179,8 +179,9 @@ offset    name            access reset    description
                                           three can still follow the old value
 0x08      STATUS          RO     0x4      bits 1:0, instruction contexts in use (a context is
                                           held from allocation until its last staging read is
-                                          granted, and a store's until it has stepped through
-                                          all 2 x nf of its rows). Bit 2: the unit is idle
+                                          granted, a store's until it has stepped through all
+                                          2 x nf of its rows, and every context until each
+                                          older one is freed). Bit 2: the unit is idle
 0x10      STALL_ISSUE     RW(RO) 0        cycles with uop_issue_valid and not uop_issue_ready
 0x14      STALL_DONE      RW(RO) 0        cycles with uop_done_valid and not uop_done_ready
 0x18      STALL_L2_REQ    RW(RO) 0        cycles with l2_req_valid and not l2_req_ready
